@@ -1,11 +1,16 @@
+import filecmp
 import math
 import random
+import subprocess
 import sys
+import tempfile
 import unittest
 from fractions import Fraction
 from pathlib import Path
 
-sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
+ROOT = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases"
+sys.path.insert(0, str(ROOT / "model"))
 
 import render_model as model
 
@@ -315,6 +320,55 @@ class Records(unittest.TestCase):
         self.assertEqual(model.table_word(0x1234, -2), 0xFFFE1234)
         self.assertEqual(model.table_entry(0xFFFE1234), (0x1234, -2))
         self.assertEqual(model.table_entry(0x7FFFFFFF), (0xFFFF, 32767))
+
+
+
+def read_hex(path, digits):
+    lines = path.read_text().splitlines()
+    for line in lines:
+        if len(line) != digits or line != line.lower():
+            raise ValueError(f"{path}: bad line {line!r}")
+    return [int(line, 16) for line in lines]
+
+
+class Cases(unittest.TestCase):
+    def case_folders(self):
+        folders = sorted(folder for folder in CASES.iterdir() if folder.is_dir())
+        self.assertTrue(folders, "no generated cases")
+        return folders
+
+    def test_files_match_the_model(self):
+        for folder in self.case_folders():
+            with self.subTest(case=folder.name):
+                records_count, beats_count = read_hex(folder / "count.hex", 8)
+                words = read_hex(folder / "table.hex", 8)
+                lines = read_hex(folder / "edges.hex", 33)
+                expected = read_hex(folder / "tiles.hex", 65)
+                self.assertEqual(len(words), 1024)
+                self.assertEqual((len(lines), len(expected)), (records_count, beats_count))
+                self.assertLessEqual(records_count, 2048)
+                self.assertLessEqual(beats_count, 4096)
+                self.assertEqual(beats_count % 256, 0)
+                self.assertTrue(all(line >> 129 == 0 for line in lines))
+                self.assertTrue(lines[-1] >> 128)
+
+                table = [[model.table_entry(words[16 * angle + entry]) for entry in range(16)] for angle in range(64)]
+                records = [model.decode_record(line & ((1 << 128) - 1), line >> 128) for line in lines]
+                beats = model.render_stream(records, table)
+                self.assertEqual([(beat.tuser << 256) | beat.tdata for beat in beats], expected)
+
+    def test_cases_are_current(self):
+        with tempfile.TemporaryDirectory() as output:
+            subprocess.run([sys.executable, str(ROOT / "model" / "make_cases.py"), "--output", output],
+                           check=True, capture_output=True)
+            generated = sorted(path.name for path in Path(output).iterdir())
+            self.assertEqual(generated, [folder.name for folder in self.case_folders()])
+            for name in generated:
+                comparison = filecmp.dircmp(Path(output) / name, CASES / name)
+                self.assertEqual((comparison.left_only, comparison.right_only), ([], []), name)
+                _, mismatch, errors = filecmp.cmpfiles(Path(output) / name, CASES / name,
+                                                       comparison.common_files, shallow=False)
+                self.assertEqual((mismatch, errors), ([], []), name)
 
 
 if __name__ == "__main__":

@@ -1,0 +1,384 @@
+import argparse
+import dataclasses
+import random
+import shutil
+import sys
+from fractions import Fraction
+from pathlib import Path
+
+import render_model as model
+
+MAX_RECORDS = 2048
+MAX_BEATS = 4096
+LOW = -6000
+HIGH = 22000
+FULL_SCALE_ANGLE = 60
+ZERO_ANGLE = 61
+
+
+# table
+
+def smootherstep(position):
+    position = min(max(position, Fraction(0)), Fraction(1))
+    return position**3 * (10 - 15 * position + 6 * position**2)
+
+
+def rising_profile(width, centre=Fraction(15, 2)):
+    shape = [smootherstep((j - centre) / width + Fraction(1, 2)) for j in range(model.ENTRIES)]
+    low, high = shape[0], shape[-1]
+    return [round(65535 * (value - low) / (high - low)) for value in shape]
+
+
+def overshoot_profile(width, peak):
+    base = rising_profile(width)
+    bump = [max(0, 3 - abs(j - 11)) for j in range(model.ENTRIES)]
+    return [min(65535, round(Fraction(92, 100) * value) + peak * height // 3) for value, height in zip(base, bump)]
+
+
+def with_slopes(values, last_slope=0):
+    slopes = [model.rnd(values[j + 1] - values[j], 1) for j in range(model.ENTRIES - 1)]
+    return list(zip(values, slopes + [last_slope]))
+
+
+def build_table():
+    table = []
+    for angle in range(56):
+        table.append(with_slopes(rising_profile(Fraction(2) + Fraction(13 * angle, 55))))
+    for angle in range(56, 60):
+        table.append(with_slopes(overshoot_profile(Fraction(4 + angle - 56), 4000 + 1500 * (angle - 56)), -900))
+    table.append([(65535, 32767)] * model.ENTRIES)
+    table.append([(0, -32768)] * model.ENTRIES)
+    table.append(with_slopes([65535 - value for value in rising_profile(Fraction(6))], -150))
+    table.append([(0, 32767) if j % 2 == 0 else (65535, -32768) for j in range(model.ENTRIES)])
+    for row in table:
+        for value, slope in row:
+            assert 0 <= value <= 65535 and -32768 <= slope <= 32767
+    return table
+
+
+# edge construction
+
+def coordinate_range(first, last, limit):
+    low = LOW if first == 0 else 256 * first + 1921
+    high = 256 * first + 2176
+    low_end = 256 * last - 1920
+    high_end = HIGH if last == limit - 1 else 256 * last - 1665
+    return (low, high), (low_end, high_end)
+
+
+def pick_span(generator, first, last, limit):
+    (low, high), (low_end, high_end) = coordinate_range(first, last, limit)
+    for _ in range(1000):
+        start = generator.randint(low, high)
+        floor = max(low_end, start)
+        if floor <= high_end:
+            return start, generator.randint(floor, high_end)
+    raise ValueError(f"no span for band {first}..{last}")
+
+
+def edge_in_band(generator, rows, segments, depth, angle, layer, tile_last=False):
+    row_first, row_last = rows
+    segment_first, segment_last = segments
+    for _ in range(1000):
+        col_first = generator.randint(8 * segment_first, 8 * segment_first + 7)
+        col_last = generator.randint(max(col_first, 8 * segment_last), 8 * segment_last + 7)
+        try:
+            x_low, x_high = pick_span(generator, col_first, col_last, model.TILE_WIDTH)
+            y_low, y_high = pick_span(generator, row_first, row_last, model.TILE_HEIGHT)
+        except ValueError:
+            continue
+        if x_low == x_high and y_low == y_high:
+            continue
+        if generator.randint(0, 1):
+            y_low, y_high = y_high, y_low
+        x0, y0, x1, y1 = (x_low, y_low, x_high, y_high) if generator.randint(0, 1) else (x_high, y_high, x_low, y_low)
+        edge = model.EdgeRecord(x0, y0, x1, y1, depth, angle, layer, tile_last)
+        expected = [(row, column) for row in range(row_first, row_last + 1)
+                    for column in range(segment_first, segment_last + 1)]
+        assert segment_list(edge) == expected
+        return edge
+    raise ValueError(f"no edge for rows {rows} and segments {segments}")
+
+
+def segment_list(edge):
+    if model.edge_normal(edge.x1 - edge.x0, edge.y1 - edge.y0) is None:
+        return []
+    return model.edge_segments(model.edge_band(edge))
+
+
+def random_depth(generator, layer):
+    if layer == 0:
+        return generator.randint(0x0400, 0x1800)
+    return -generator.randint(0x0200, 0x1000)
+
+
+def polygon(points, depth, angle, layer):
+    return [model.EdgeRecord(*points[i], *points[(i + 1) % len(points)], depth, angle, layer)
+            for i in range(len(points))]
+
+
+def tile_end(edge):
+    return dataclasses.replace(edge, tile_last=True)
+
+
+def as_tile(edges):
+    return edges[:-1] + [tile_end(edges[-1])]
+
+
+# cases
+
+def case_single_edge():
+    return [model.EdgeRecord(3000, 2500, 9000, 5200, 0x1000, 20, 0, True)]
+
+
+def case_normal(generator):
+    records = []
+    for _ in range(3):
+        tile = []
+        for layer in (0, 1, 0, 1):
+            centre_x = generator.randint(0, 16383)
+            centre_y = generator.randint(0, 8191)
+            corners = generator.randint(3, 5)
+            radius = generator.randint(600, 3500)
+            points = [(centre_x + generator.randint(-radius, radius), centre_y + generator.randint(-radius, radius))
+                      for _ in range(corners)]
+            tile += polygon(points, random_depth(generator, layer), generator.randint(0, 63), layer)
+        records += as_tile(tile)
+    return records
+
+
+CORNERS = [
+    ((0, 0), (0, 0)), ((0, 0), (7, 7)), ((31, 31), (0, 0)), ((31, 31), (7, 7)),
+    ((0, 1), (0, 0)), ((0, 0), (6, 7)), ((30, 31), (7, 7)), ((31, 31), (0, 1)),
+]
+
+
+def lively(edge, table, minimum):
+    return sum(1 for lane in model.edge_lanes(edge, table) if 0 < lane.entry < 15) >= minimum
+
+
+def case_back_to_back(generator, table):
+    records = []
+    angle = 0
+    for tile_index in range(2):
+        for index in range(24):
+            layer = index % 2
+            rows, segments = CORNERS[(index + tile_index) % len(CORNERS)]
+            angle = (angle + 1 + generator.randint(0, 10)) % 60
+            for _ in range(200):
+                edge = edge_in_band(generator, rows, segments, random_depth(generator, layer), angle, layer)
+                if lively(edge, table, 2):
+                    break
+            records.append(edge)
+        records[-1] = tile_end(records[-1])
+    return records
+
+
+def case_overlap(generator):
+    def edge(rows, segments, layer, tile_last=False):
+        return edge_in_band(generator, rows, segments, random_depth(generator, layer),
+                            generator.randint(0, 59), layer, tile_last)
+
+    records = []
+    for gap in (1, 2, 3):
+        # same tile
+        for layer_a, layer_b in ((0, 0), (1, 1), (0, 1), (1, 0)):
+            records += [edge((0, 0), (0, 3), layer_a), edge((0, 0), (4 - gap, 7), layer_b)]
+            records += [edge((31, 31), (2, 7), layer_a), edge((31, 31), (8 - gap, 7), layer_b)]
+            records += [edge((4, 19), (1, 3), layer_a), edge((19, 31), (4 - gap, 6), layer_b)]
+
+        # across the tile boundary
+        layer = gap % 2
+        records += [edge((10, 25), (4, 7), layer, True), edge((25, 31), (8 - gap, 7), layer)]
+
+    # chain along the bottom row
+    for index in range(4):
+        layer = index % 2 if index < 2 else 0
+        records.append(edge((31, 31), (index, index + 3), layer))
+    records[-1] = tile_end(records[-1])
+    return records
+
+
+def case_empty_tile(generator):
+    def normal_tile(count):
+        tile = []
+        for index in range(count):
+            layer = index % 2
+            x = generator.randint(0, 14000)
+            y = generator.randint(0, 7000)
+            tile.append(model.EdgeRecord(x, y, x + generator.randint(-3000, 3000), y + generator.randint(-2000, 2000),
+                                         random_depth(generator, layer), generator.randint(0, 63), layer))
+        return tile
+
+    def missing(tile_last):
+        return model.EdgeRecord(25000, -9000, 30000, -4000, 0x1000, 3, 1, tile_last)
+
+    records = as_tile(normal_tile(3))
+    records.append(model.EdgeRecord(1200, 800, 1200, 800, 0x1000, 7, 0, True))
+    records += as_tile(normal_tile(4))
+    records += normal_tile(3) + [missing(True)]
+    records += as_tile(normal_tile(2))
+    records.append(model.EdgeRecord(-500, -500, -500, -500, -0x0800, 9, 1, True))
+    records.append(model.EdgeRecord(0, 0, 0, 0, 0, 0, 0, True))
+    records.append(missing(True))
+    records += [missing(False)] + as_tile(normal_tile(3))
+    return records
+
+
+CLAMP_DISTANCES = (-32768, -2048, -1, 0, 2047, 2048, 32767)
+
+
+def case_clamp():
+    row = 12
+    centre = 256 * row + 128
+    records = [
+        model.EdgeRecord(1000, centre, 9000, centre, 0x1000, 20, 0),
+        model.EdgeRecord(2000, centre + 1, 12000, centre + 1, 0x0C00, 30, 1),
+        model.EdgeRecord(15000, centre - 300, 4000, centre - 300, -0x0800, 56, 0),
+        # pixel (63, 31) lies just over 128 pixels from these two lines, so its distance saturates
+        model.EdgeRecord(-32768, 6016, 14208, -32768, 0x0100, 10, 0),
+        model.EdgeRecord(14208, -32768, -32768, 6016, -0x0100, 62, 1, True),
+        model.EdgeRecord(2000, 1000, 6000, 5000, 0x1000, 0, 0),
+        model.EdgeRecord(9000, 7000, 5000, 3000, 0x0E00, 40, 1),
+        model.EdgeRecord(13000, 1000, 9000, 5000, 0x1000, 58, 0),
+        model.EdgeRecord(4096 + 128, 2048 + 128, 6144 + 128, 4096 + 128, -0x1000, 25, 1, True),
+    ]
+    return records
+
+
+def case_saturation(generator):
+    records = []
+    for depth in (0x7FFF, 0x7FFF, 0x4000, -0x8000, -0x8000, -0x8000, 0x7FFF):
+        records.append(model.EdgeRecord(2000, 2000, 5000, 3000, depth, FULL_SCALE_ANGLE, 0))
+    for depth in (-0x8000, -0x8000, 0x7FFF, 0x7FFF, 0x7FFF):
+        records.append(model.EdgeRecord(3000, 3500, 5500, 2500, depth, FULL_SCALE_ANGLE, 1))
+    for index in range(6):
+        layer = index % 2
+        depth = 0x7FFF if index < 4 else -0x8000
+        records.append(model.EdgeRecord(9000, 5000 - 200 * index, 14000, 6000 + 150 * index, depth,
+                                        generator.randint(0, 55), layer))
+    records[-1] = tile_end(records[-1])
+
+    for depth in (-0x8000, -0x8000, 0x7FFF, 0x7FFF, 0x7FFF):
+        records.append(model.EdgeRecord(2500, 2000, 2500, 6000, depth, 63, 0))
+    for depth in (0x7FFF, -0x8000, 0x7FFF, -0x8000, -0x8000, -0x8000):
+        records.append(model.EdgeRecord(8000, 4000, 12000, 4100, depth, ZERO_ANGLE if depth > 0 else FULL_SCALE_ANGLE, 1))
+    records[-1] = tile_end(records[-1])
+    return records
+
+
+SUSTAINED_SHAPES = [
+    ((0, 0), (0, 3)), ((0, 0), (4, 7)), ((31, 31), (0, 3)), ((31, 31), (4, 7)),
+    ((0, 1), (0, 1)), ((0, 1), (6, 7)), ((30, 31), (0, 1)), ((30, 31), (6, 7)),
+    ((0, 0), (2, 5)), ((31, 31), (3, 6)),
+]
+
+
+def case_sustained(generator):
+    records = []
+    for _ in range(5):
+        for _ in range(72):
+            layer = generator.randint(0, 1)
+            rows, segments = SUSTAINED_SHAPES[generator.randint(0, len(SUSTAINED_SHAPES) - 1)]
+            records.append(edge_in_band(generator, rows, segments, random_depth(generator, layer),
+                                        generator.randint(0, 63), layer))
+        records[-1] = tile_end(records[-1])
+    for edge in records:
+        assert len(segment_list(edge)) == 4
+    return records
+
+
+# checks
+
+def check_clamp_coverage(records, table):
+    seen = {lane.distance for edge in records for lane in model.edge_lanes(edge, table)}
+    missing = [distance for distance in CLAMP_DISTANCES if distance not in seen]
+    assert not missing, f"clamp case misses distances {missing}"
+
+
+def check_overlap_gaps(records):
+    found = set()
+    last_issue = {}
+    issue_time = 0
+    first_time = -4
+    tile = 0
+    for edge in records:
+        segments = segment_list(edge)
+        if segments:
+            first_time = max(first_time + 4, issue_time)
+            for index, (row, column) in enumerate(segments):
+                time = first_time + index
+                buffer = tile % 2
+                kinds = (("same", buffer, edge.layer), ("layer", buffer, 1 - edge.layer), ("tile", 1 - buffer, edge.layer))
+                for kind, other_buffer, other_layer in kinds:
+                    earlier = last_issue.get((other_buffer, other_layer, row, column))
+                    if earlier is not None and time - earlier <= 3:
+                        found.add((kind, time - earlier))
+                last_issue[(buffer, edge.layer, row, column)] = time
+            issue_time = first_time + len(segments)
+        tile += edge.tile_last
+    wanted = {(kind, gap) for kind in ("same", "layer", "tile") for gap in (1, 2, 3)}
+    assert wanted <= found, f"overlap case misses {sorted(wanted - found)}"
+
+
+# output
+
+def write_lines(path, lines):
+    path.write_text("".join(line + "\n" for line in lines))
+
+
+def write_case(folder, records, table, reserved=None):
+    assert 0 < len(records) <= MAX_RECORDS
+    assert records[-1].tile_last
+    beats = model.render_stream(records, table)
+    assert 0 < len(beats) <= MAX_BEATS and len(beats) % model.BEATS_PER_TILE == 0
+
+    folder.mkdir(parents=True, exist_ok=True)
+    write_lines(folder / "count.hex", [f"{len(records):08x}", f"{len(beats):08x}"])
+    write_lines(folder / "table.hex", [f"{model.table_word(value, slope):08x}" for row in table for value, slope in row])
+    words = [(int(edge.tile_last) << 128) | model.encode_record(edge) for edge in records]
+    if reserved is not None:
+        words = [word | (reserved.getrandbits(41) << 87) for word in words]
+    write_lines(folder / "edges.hex", [f"{word:033x}" for word in words])
+    write_lines(folder / "tiles.hex", [f"{(beat.tuser << 256) | beat.tdata:065x}" for beat in beats])
+
+    segments, markers = model.issue_slots(records)
+    return len(records), segments, markers, len(beats)
+
+
+def build_cases():
+    table = build_table()
+    cases = {
+        "normal": case_normal(random.Random(101)),
+        "back_to_back": case_back_to_back(random.Random(102), table),
+        "overlap": case_overlap(random.Random(103)),
+        "empty_tile": case_empty_tile(random.Random(104)),
+        "clamp": case_clamp(),
+        "saturation": case_saturation(random.Random(106)),
+        "single_edge": case_single_edge(),
+        "sustained": case_sustained(random.Random(108)),
+    }
+    check_clamp_coverage(cases["clamp"], table)
+    check_overlap_gaps(cases["overlap"])
+    return cases, table
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--output", type=Path, default=Path(__file__).resolve().parent.parent / "tests" / "cases")
+    arguments = parser.parse_args()
+
+    cases, table = build_cases()
+    print(f"{'case':14} {'edges':>6} {'segments':>9} {'markers':>8} {'beats':>6}")
+    for name, records in cases.items():
+        folder = arguments.output / name
+        if folder.exists():
+            shutil.rmtree(folder)
+        reserved = random.Random(109) if name == "normal" else None
+        edges, segments, markers, beats = write_case(folder, records, table, reserved)
+        print(f"{name:14} {edges:6} {segments:9} {markers:8} {beats:6}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
