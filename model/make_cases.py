@@ -327,10 +327,10 @@ def write_lines(path, lines):
     path.write_text("".join(line + "\n" for line in lines))
 
 
-def write_case(folder, records, table, reserved=None):
+def write_case(folder, records, table, reserved=None, lanes=model.DEFAULT_LANES):
     assert 0 < len(records) <= MAX_RECORDS
     assert records[-1].tile_last
-    beats = model.render_stream(records, table)
+    beats = model.render_stream(records, table, lanes)
     assert 0 < len(beats) <= MAX_BEATS and len(beats) % model.BEATS_PER_TILE == 0
 
     folder.mkdir(parents=True, exist_ok=True)
@@ -342,7 +342,7 @@ def write_case(folder, records, table, reserved=None):
     write_lines(folder / "edges.hex", [f"{word:033x}" for word in words])
     write_lines(folder / "tiles.hex", [f"{(beat.tuser << 256) | beat.tdata:065x}" for beat in beats])
 
-    segments, markers = model.issue_slots(records)
+    segments, markers = model.issue_slots(records, lanes)
     return len(records), segments, markers, len(beats)
 
 
@@ -366,6 +366,7 @@ def build_cases():
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--output", type=Path, default=Path(__file__).resolve().parent.parent / "tests" / "cases")
+    parser.add_argument("--lanes", type=int, choices=(4, 8, 12), default=model.DEFAULT_LANES)
     arguments = parser.parse_args()
 
     cases, table = build_cases()
@@ -375,7 +376,7 @@ def main():
         if folder.exists():
             shutil.rmtree(folder)
         reserved = random.Random(109) if name == "normal" else None
-        edges, segments, markers, beats = write_case(folder, records, table, reserved)
+        edges, segments, markers, beats = write_case(folder, records, table, reserved, arguments.lanes)
         print(f"{name:14} {edges:6} {segments:9} {markers:8} {beats:6}")
     return 0
 
