@@ -1,0 +1,3 @@
+SYNTH_EXE    := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+PNR_EXE      := /usr/local/bin/laypnr
