@@ -1,0 +1,103 @@
+DESIGN       := render_engine
+BUILD        := build/flow
+THREADS      := 8
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+PYTHON       ?= python3
+
+include tools/tools.mk
+
+RTL_FILES   := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+MACROS      := fakeram_256x128 fakeregfile_128x64
+MACRO_LIBS  := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+MACRO_LEFS  := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
+
+NETLIST     := $(BUILD)/synth/$(DESIGN).v
+FLOOR_DEF   := $(BUILD)/floorplan/$(DESIGN).def
+PLACE_DEF   := $(BUILD)/place/$(DESIGN).def
+PICTURE     := doc/layout.png
+
+# the layout flow
+ORFS_WORK    := $(abspath $(BUILD)/orfs)
+ORFS_RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN)/base
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) FLOW_HOME=$(FLOW_HOME) \
+	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) \
+	-o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
+FLOOR_FILES := flow/config.mk flow/outline.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl \
+	flow/taps.tcl flow/pdn.tcl
+PLACE_FILES := flow/config.mk flow/scan_stitch.tcl
+
+# A stage runs again when the content of its inputs changes: its stamp file is rewritten only then.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# seconds of each stage
+TIMED = /usr/bin/time -f "$(1) %e s" -a -o $(BUILD)/times.txt
+
+.PHONY: all synth floorplan place picture check_floorplan check_floorplan_bad FORCE
+all: synth floorplan place picture check_floorplan
+
+# synthesis
+synth: $(NETLIST)
+
+$(BUILD)/stamps/synth: FORCE
+	$(call stamp,$(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT) tools/tools.mk,$(THREADS) $(MACROS))
+
+$(NETLIST): $(BUILD)/stamps/synth
+	@mkdir -p $(@D)
+	SYNTH_TOP=$(DESIGN) SYNTH_OUT=$(@D) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=constraints/func.sdc \
+	SYNTH_MACRO_LIBS="$(MACRO_LIBS)" SYNTH_MACRO_LEFS="$(MACRO_LEFS)" \
+	$(call TIMED,synth) $(SYNTH_EXE) $(SYNTH_SCRIPT) > $(@D)/synth.log 2>&1 \
+		|| { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -E '^(cells|registers|area|worst slack)' $(@D)/synth.log
+
+# floorplan: outline, macros, pins, scan flops, taps and power grid
+floorplan: $(FLOOR_DEF)
+
+$(BUILD)/stamps/floorplan: FORCE
+	$(call stamp,$(NETLIST) $(CONSTRAINTS) $(FLOOR_FILES) tools/tools.mk,$(THREADS))
+
+$(FLOOR_DEF): $(BUILD)/stamps/floorplan
+	rm -rf $(ORFS_RESULTS) $(ORFS_WORK)/logs $(ORFS_WORK)/reports
+	mkdir -p $(ORFS_RESULTS) $(@D)
+	cp $(NETLIST) $(ORFS_RESULTS)/1_2_yosys.v
+	cp constraints/func.sdc $(ORFS_RESULTS)/1_2_yosys.sdc
+	$(call TIMED,floorplan) $(ORFS) floorplan
+	cp $(ORFS_RESULTS)/2_floorplan.odb $(@D)/$(DESIGN).odb
+	ODB_FILE=$(@D)/$(DESIGN).odb DEF_FILE=$@ $(PNR_EXE) -exit $(FLOW_HOME)/scripts/write_def.tcl > $(@D)/write_def.log 2>&1
+
+# placement, with scan stitching after the first global placement
+place: $(PLACE_DEF)
+
+$(BUILD)/stamps/place: FORCE
+	$(call stamp,$(FLOOR_DEF) $(PLACE_FILES) tools/tools.mk,$(THREADS))
+
+$(PLACE_DEF): $(BUILD)/stamps/place $(FLOOR_DEF)
+	rm -f $(ORFS_RESULTS)/3_*
+	mkdir -p $(@D)
+	$(call TIMED,place) $(ORFS) place
+	cp $(ORFS_RESULTS)/3_place.odb $(@D)/$(DESIGN).odb
+	cp $(ORFS_WORK)/reports/asap7/$(DESIGN)/base/place_timing.txt $(@D)/timing.txt
+	ODB_FILE=$(@D)/$(DESIGN).odb DEF_FILE=$@ $(PNR_EXE) -exit $(FLOW_HOME)/scripts/write_def.tcl > $(@D)/write_def.log 2>&1
+
+# picture of the placed block
+picture: $(PICTURE)
+
+$(PICTURE): $(PLACE_DEF) flow/picture.tcl
+	DEF_FILE=$(PLACE_DEF) PICTURE=$@ PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
+		openroad -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
+
+# floorplan and scan targets, on the placed block and on a bad case that must fail
+check_floorplan: $(PLACE_DEF)
+	$(PYTHON) scripts/check_floorplan.py --def $(PLACE_DEF) --netlist $(NETLIST) --chains \
+		--flow-layer "$$($(ORFS) print-MAX_ROUTING_LAYER | sed -n 's/^MAX_ROUTING_LAYER: //p')"
+
+check_floorplan_bad:
+	! $(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan_bad/render_engine.def \
+		--netlist tests/cases/floorplan_bad/render_engine.v --chains --flow-layer M9

@@ -1,0 +1,33 @@
+FLOW_DIR    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+export DESIGN_NAME = render_engine
+export PLATFORM    = asap7
+
+# netlist and constraints
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE      = $(PROJECT_DIR)/constraints/func.sdc
+export SCAN_EN_FREE  = 1
+
+# libraries
+export CORNER          = WC
+export ASAP7_USE_VT    = LVT SLVT RVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# The platform sets this list after the design, so it needs override. DFFHQx4 has no scan twin.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL*
+
+# floorplan
+export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/outline.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
+export IO_CONSTRAINTS      = $(FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export TAPCELL_TCL         = $(FLOW_DIR)/taps.tcl
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+
+# placement
+export PLACE_DENSITY                 = 0.68
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/report_place.tcl

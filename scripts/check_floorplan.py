@@ -1,0 +1,265 @@
+#!/usr/bin/env python3
+"""Hold a placed render engine to its floorplan and scan targets.
+
+Usage: check_floorplan.py --def PLACED.def --netlist SYNTH.v [--flow-layer LAYER]
+"""
+
+import argparse
+import glob
+import os
+import re
+import sys
+
+UTILIZATION = 0.63
+UTILIZATION_TOLERANCE = 0.01
+ASPECT = 1.6
+ASPECT_TOLERANCE = 0.01
+HALO = 1.08
+CHANNEL = 10.3
+CHANNEL_TOLERANCE = 0.5
+TOP_SIGNAL_LAYER = 7
+CHAINS = 16
+TABLE = "fakeram_256x128"
+BANK = "fakeregfile_128x64"
+SIDES = [
+    ("edge_", "west"),
+    ("tile_", "east"),
+    ("ring_", "south"),
+    ("scan_", "south"),
+    ("clk", "south"),
+    ("rst_n", "south"),
+]
+
+
+def lef_sizes(platform):
+    sizes = {}
+    for path in glob.glob(os.path.join(platform, "lef", "*.lef")):
+        master = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if words[:1] == ["MACRO"]:
+                    master = words[1]
+                elif master and words[:1] == ["SIZE"]:
+                    sizes[master] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def sections(text):
+    found = {}
+    for name in ("COMPONENTS", "PINS", "NETS"):
+        match = re.search(r"^%s \d+ ;(.*?)^END %s" % (name, name), text, re.S | re.M)
+        found[name] = match.group(1) if match else ""
+    return found
+
+
+def read_def(path):
+    with open(path) as handle:
+        text = handle.read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(value) / units for value in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
+    rows = []
+    for match in re.finditer(r"^ROW \S+ (\S+) (\d+) (\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        site, x, y, count_x, count_y, step_x, step_y = match.groups()
+        rows.append((int(x) / units, int(y) / units, int(count_x) * int(step_x) / units))
+    parts = sections(text)
+
+    components = {}
+    for entry in parts["COMPONENTS"].split(";"):
+        match = re.search(r"- (\S+) (\S+).*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)", entry, re.S)
+        if match:
+            name, master, x, y, orient = match.groups()
+            components[name] = (master, int(x) / units, int(y) / units, orient)
+
+    pins = {}
+    for entry in parts["PINS"].split(";"):
+        name = re.search(r"- (\S+)", entry)
+        layer = re.search(r"\+ LAYER (\S+)", entry)
+        place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", entry)
+        if name and layer and place:
+            pins[name.group(1).replace("\\", "")] = (layer.group(1), int(place.group(1)) / units, int(place.group(2)) / units)
+
+    nets = {}
+    for entry in parts["NETS"].split(";"):
+        match = re.search(r"- (\S+)", entry)
+        if match:
+            nets[match.group(1)] = re.findall(r"\( (\S+) (\S+) \)", entry)
+    return die, rows, components, pins, nets
+
+
+def netlist_area(path, sizes):
+    area = 0.0
+    pattern = re.compile(r"^\s*(\w+)\s+\S+\s*\(\s*$")
+    with open(path) as netlist:
+        for line in netlist:
+            match = pattern.match(line)
+            if match and match.group(1) in sizes:
+                width, height = sizes[match.group(1)]
+                area += width * height
+    return area
+
+
+def side_of(x, y, die):
+    distances = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
+    return min(distances, key=distances.get)
+
+
+def oriented_size(size, orient):
+    return (size[1], size[0]) if orient in ("E", "W", "FE", "FW") else size
+
+
+def check(arguments):
+    misses = []
+    sizes = lef_sizes(arguments.platform)
+    die, rows, components, pins, nets = read_def(arguments.def_file)
+    if not rows or not components or not pins:
+        return ["the DEF holds no rows, components or pins"]
+
+    # outline
+    core = (min(r[0] for r in rows), min(r[1] for r in rows),
+            max(r[0] + r[2] for r in rows), max(r[1] for r in rows) + 0.27)
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    start = netlist_area(arguments.netlist, sizes) / core_area
+    if abs(start - UTILIZATION) > UTILIZATION_TOLERANCE:
+        misses.append("starting utilization %.1f%%, not %.0f%%" % (100 * start, 100 * UTILIZATION))
+    aspect = (die[2] - die[0]) / (die[3] - die[1])
+    if abs(aspect - ASPECT) > ASPECT_TOLERANCE * ASPECT:
+        misses.append("die aspect %.3f, not %.1f" % (aspect, ASPECT))
+    placed = sum(sizes[c[0]][0] * sizes[c[0]][1] for c in components.values() if c[0] in sizes)
+    print("die %.2f x %.2f um, core %.2f x %.2f um, starting utilization %.1f%%, placed %.1f%%"
+          % (die[2] - die[0], die[3] - die[1], core[2] - core[0], core[3] - core[1], 100 * start, 100 * placed / core_area))
+
+    # pins
+    for name, (layer, x, y) in sorted(pins.items()):
+        if name in ("VDD", "VSS"):
+            continue
+        if int(re.sub(r"\D", "", layer) or 0) > TOP_SIGNAL_LAYER:
+            misses.append("pin %s on %s" % (name, layer))
+        wanted = next((side for prefix, side in SIDES if name.startswith(prefix)), None)
+        side = side_of(x, y, die)
+        if wanted and side != wanted:
+            misses.append("pin %s on the %s edge, not the %s" % (name, side, wanted))
+        if wanted == "south" and x > (die[0] + die[2]) / 2:
+            misses.append("pin %s in the east half of the south edge" % name)
+
+    # macros
+    macros = {name: entry for name, entry in components.items() if entry[0] in (TABLE, BANK)}
+    table = [entry for entry in macros.values() if entry[0] == TABLE]
+    if len(table) != 1 or table[0][3] != "FN" or table[0][1] > die[0] + 0.25 * (die[2] - die[0]):
+        misses.append("the table SRAM is not one MY instance in the west quarter")
+    banks = sorted((entry for entry in macros.values() if entry[0] == BANK), key=lambda entry: (entry[2], entry[1]))
+    if len(banks) != 16:
+        misses.append("%d tile banks, not 16" % len(banks))
+    else:
+        width, height = sizes[BANK]
+        for row, edge in ((banks[:8], core[1]), (banks[8:], core[3] - height)):
+            if any(abs(bank[2] - edge) > 0.05 for bank in row):
+                misses.append("a bank row is not against the %s edge" % ("south" if edge == core[1] else "north"))
+            if sum(bank[1] + width / 2 for bank in row) / len(row) < (die[0] + die[2]) / 2:
+                misses.append("a bank row lies in the west half")
+            for left, right in zip(row[0::2], row[1::2]):
+                channel = right[1] - (left[1] + width)
+                if left[3] != "FN" or right[3] != "N" or abs(channel - CHANNEL) > CHANNEL_TOLERANCE:
+                    misses.append("banks at x %.1f and %.1f are no MY and R0 pair around a %.1f um channel"
+                                  % (left[1], right[1], CHANNEL))
+
+    # keep-outs
+    boxes = []
+    for master, x, y, orient in macros.values():
+        width, height = oriented_size(sizes[master], orient)
+        boxes.append((x - HALO + 0.01, y - HALO + 0.01, x + width + HALO - 0.01, y + height + HALO - 0.01))
+    intruders = 0
+    for name, (master, x, y, orient) in components.items():
+        if master in (TABLE, BANK) or master not in sizes:
+            continue
+        width, height = sizes[master]
+        if any(x < box[2] and x + width > box[0] and y < box[3] and y + height > box[1] for box in boxes):
+            intruders += 1
+    if intruders:
+        misses.append("%d cells inside the %.2f um keep-out of a macro" % (intruders, HALO))
+
+    # scan chains
+    if arguments.chains:
+        misses += check_chains(components, nets)
+    return misses
+
+
+def check_chains(components, nets):
+    misses = []
+    load_of = {}
+    for net, connections in nets.items():
+        for inst, pin in connections:
+            load_of.setdefault((inst, pin), net)
+
+    # the next SI pin or scan output, behind the buffers and inverters that repair puts in
+    def next_stage(net):
+        frontier = [net]
+        for depth in range(16):
+            following = []
+            for current in frontier:
+                for inst, pin in nets.get(current, []):
+                    if inst == "PIN" and pin.replace("\\", "").startswith("scan_out"):
+                        return ("end", pin.replace("\\", ""))
+                    if pin == "SI":
+                        return ("flop", inst)
+                    master = components.get(inst, ("",))[0]
+                    if pin == "A" and master.startswith(("BUF", "INV", "HB")) and (inst, "Y") in load_of:
+                        following.append(load_of[(inst, "Y")])
+            frontier = following
+        return None
+
+    scan_flops = {name for name, entry in components.items() if entry[0].startswith("SDFH")}
+    stitched = set()
+    for chain in range(CHAINS):
+        start = "scan_in[%d]" % chain
+        net = next((n for n, c in nets.items() if ("PIN", start) in [(i, p.replace("\\", "")) for i, p in c]), None)
+        length = 0
+        while net is not None:
+            found = next_stage(net)
+            if found is None:
+                misses.append("chain %d breaks after %d flops" % (chain, length))
+                break
+            kind, name = found
+            if kind == "end":
+                if name != "scan_out[%d]" % chain:
+                    misses.append("chain %d ends at %s" % (chain, name))
+                break
+            if name in stitched:
+                misses.append("chain %d loops at %s" % (chain, name))
+                break
+            stitched.add(name)
+            length += 1
+            net = load_of.get((name, "QN"))
+        if not length:
+            misses.append("chain %d is empty" % chain)
+    if scan_flops - stitched:
+        misses.append("%d scan flops are on no chain" % len(scan_flops - stitched))
+    print("scan: %d flops on %d chains" % (len(stitched), CHAINS))
+    return misses
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"))
+    parser.add_argument("--flow-layer", help="the flow's top routing layer, such as M7")
+    parser.add_argument("--chains", action="store_true", help="also trace the scan chains")
+    arguments = parser.parse_args()
+
+    try:
+        misses = check(arguments)
+    except (OSError, AttributeError, KeyError, ValueError) as error:
+        misses = ["cannot check: %s" % error]
+    if arguments.flow_layer is not None:
+        level = re.sub(r"\D", "", arguments.flow_layer)
+        if not level or int(level) > TOP_SIGNAL_LAYER:
+            misses.append("the flow routes signals up to '%s'" % arguments.flow_layer)
+    for miss in misses:
+        print("MISS " + miss)
+    print("floorplan check: %s" % ("fail" if misses else "pass"))
+    return 1 if misses else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
