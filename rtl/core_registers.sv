@@ -48,6 +48,10 @@ module core_registers (
     logic [31:0] segment_count;
     logic [31:0] edge_count;
     logic [31:0] tile_count;
+    logic        busy_event;
+    logic        segment_event;
+    logic        edge_event;
+    logic        tile_event;
 
     logic        counter_clear;
     logic        commit_start;
@@ -88,6 +92,21 @@ module core_registers (
     assign core_reply_data   = commit_finish ? 32'd0 : read_data;
 
     // counters
+    // the events are registered first, because they come from units across the block
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            busy_event    <= 1'b0;
+            segment_event <= 1'b0;
+            edge_event    <= 1'b0;
+            tile_event    <= 1'b0;
+        end else begin
+            busy_event    <= busy;
+            segment_event <= segment_issued;
+            edge_event    <= edge_accepted;
+            tile_event    <= tile_sent;
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (!reset_n || counter_clear) begin
             busy_cycle_count <= 32'd0;
@@ -95,10 +114,18 @@ module core_registers (
             edge_count       <= 32'd0;
             tile_count       <= 32'd0;
         end else begin
-            busy_cycle_count <= busy_cycle_count + {31'd0, busy};
-            segment_count    <= segment_count + {31'd0, segment_issued};
-            edge_count       <= edge_count + {31'd0, edge_accepted};
-            tile_count       <= tile_count + {31'd0, tile_sent};
+            if (busy_event) begin
+                busy_cycle_count <= busy_cycle_count + 32'd1;
+            end
+            if (segment_event) begin
+                segment_count <= segment_count + 32'd1;
+            end
+            if (edge_event) begin
+                edge_count <= edge_count + 32'd1;
+            end
+            if (tile_event) begin
+                tile_count <= tile_count + 32'd1;
+            end
         end
     end
 
