@@ -54,6 +54,7 @@ module core_registers (
     logic        tile_event;
 
     logic        counter_clear;
+    logic        clear_pending;
     logic        commit_start;
     logic        commit_finish;
     logic [1:0]  commit_step;
@@ -107,8 +108,17 @@ module core_registers (
         end
     end
 
+    // the clear is registered to keep the held request data off the counters' reset logic
     always_ff @(posedge clk) begin
-        if (!reset_n || counter_clear) begin
+        if (!reset_n) begin
+            clear_pending <= 1'b0;
+        end else begin
+            clear_pending <= counter_clear;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!reset_n || clear_pending) begin
             busy_cycle_count <= 32'd0;
             segment_count    <= 32'd0;
             edge_count       <= 32'd0;
