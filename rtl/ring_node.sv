@@ -118,7 +118,7 @@ module ring_node (
             ring_out_data <= ring_in_data;
         end else if (answer) begin
             ring_out_data <= {ring_node_id, 1'b1, word_op, answer_status, word_address, answer_data};
-        end else begin
+        end else if (reply_taken) begin
             ring_out_data <= {ring_node_id, 1'b1, 1'b0, reply_write, reply_status, 2'b00, reply_address, reply_data};
         end
     end
