@@ -26,6 +26,7 @@ export IO_CONSTRAINTS      = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export TAPCELL_TCL         = $(FLOW_DIR)/taps.tcl
 export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL        = $(FLOW_DIR)/check_grid.tcl
 
 # placement
 export PLACE_DENSITY                 = 0.68
