@@ -29,7 +29,7 @@ set_tie_cells -per_port
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
-set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 4
+set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 8
 
 # SLVT only where timing needs it
 set_layout_estimate -figures {leak_price 0.15}
