@@ -1,0 +1,250 @@
+Design review
+=============
+
+Before design work the plan of the render engine was checked against the
+requirements by working concrete cases through it: area and pin counts against
+the floorplan, timing budgets across boundaries and corners, the clock and
+power plans, and the design's own hazards. Findings R1 to R12 come from that
+check and cases N1 to N5 from a later reading of the plan. A finding of high
+severity makes the block fail its function or a target in normal use. One of
+medium severity does so only at a mode change, a reset or a rare input.
+
+The run column names the testbench or flow run that covers each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 7 28 18 6
+
+   * - id
+     - failing case
+     - severity
+     - status
+     - fix, or reason for none
+     - test
+     - run
+   * - R1
+     - With one set of broadcast registers, a chrome edge issues its last
+       segment in cycle ``t`` and a quartz edge loads the registers in
+       ``t+1``. The chrome segment then takes the quartz row at ``t+3`` and
+       the quartz depth at ``t+7`` and is added into the quartz tile.
+       Holding the next edge until the pipeline drains costs about ten
+       cycles an edge.
+     - high
+     - fixed
+     - Each stage that uses edge fields has its own broadcast registers,
+       loaded from the previous set when the edge's first segment enters it.
+       Layer and buffer travel with the segment, and a prefetch register
+       holds the next row.
+     - back-to-back edges of different layer, angle and depth, with one- and
+       two-segment bands, bit-exact against the model
+     - |run-R1|
+   * - R2
+     - An edge adds 0x1000 to pixel (0, 0) and ``rst_n`` pulses. The next
+       tile starts from the stale word and drains 0x1200 where the model
+       gives 0x0200. From an all-ones power-up every untouched pixel drains
+       0xFFFF. The installed regfile model is single-port and ORs writes, so
+       it hides the fault.
+     - high
+     - fixed
+     - After every core reset all 16 banks are written with zero at all 128
+       addresses (128 cycles) before ``edge_tready`` rises. The project has
+       its own two-port bank model.
+     - core reset in mid-render followed by a checked tile, and gate-level
+       runs from all ones
+     - |run-R2|
+   * - R3
+     - Forwarding compared bank and address only, so a chrome segment at
+       address 125 forwarded its sum into a quartz segment at the same bank
+       and address. A read and a write of one address in one cycle could also
+       return the old word while the write data register already held the
+       next sum.
+     - high
+     - fixed
+     - Buffer, layer, bank and address are compared over the three segments
+       between read and write, the newest match is forwarded, and a read and
+       write of one address in one cycle are forwarded like any other pair.
+     - overlaps at gaps of 1, 2 and 3 cycles, on the same and different
+       layers and across a tile boundary, with a bank model that returns
+       unknown data on a same-address read and write
+     - |run-R3|
+   * - R4
+     - A blank tile arrives as one zero-length record with ``edge_tlast``. It
+       issues no segment, so no tile end is written, the buffers never swap
+       and the comparator receives one tile pair too few.
+     - medium
+     - fixed
+     - A tile-end marker takes an issue slot in place of a segment.
+     - an empty tile, and a tile whose last record misses it, between normal
+       tiles, expecting 256 beats for every tile pair
+     - |run-R4|
+   * - R5
+     - An edge reads table words 20 to 23 while a ring write to word 22
+       reaches the port at cycle ``c+1`` or ``c+2``, depending on the clock
+       phase, so the row mixes two table versions.
+     - medium
+     - fixed
+     - Table commits are accepted only while the engine is idle, and
+       otherwise refused with status 01 and no change.
+     - commits while busy (status 01, table unchanged) and while idle
+       (applied), against the model
+     - |run-R5|
+   * - R6
+     - Idle, with the root gate closed and ``edge_tready`` high, record R0 is
+       transferred at edge ``T``, but the ingest gets its first clock edge at
+       ``T+1`` and R0 is lost.
+     - high
+     - fixed
+     - ``edge_tvalid`` opens the gate, ``edge_tready`` requires the gate's
+       enable flop, and the skid buffer is on the ungated branch.
+     - 50 idle cycles with both tiles drained, then a one-edge tile
+     - |run-R6|
+   * - R7
+     - The enable flop clears at the first edge of a reset, so the flops
+       behind the gate see no edge during the reset and leave it unknown in
+       four-state simulation and random in gate-level runs.
+     - high
+     - fixed
+     - The core reset and the bank clear are enable terms of the root gate.
+     - four-state run with no control output unknown after reset, gate-level
+       runs from random starts, and ``rst_n`` at random phases in mid-traffic
+     - |run-R7|
+   * - R8
+     - With the clamp at -2048 to +2048, a distance of +2048 selects entry 16
+       with fraction 0, which a 4-bit select wraps to entry 0. The band
+       corners of a 45-degree edge lie 11.3 pixels from its line and always
+       clamp.
+     - high
+     - fixed
+     - The clamp is -2048 to +2047.
+     - lane cases at distances -32768, -2048, -1, 0, 2047, 2048 and 32767,
+       and a 45-degree edge, against the model
+     - |run-R8|
+   * - R9
+     - ``rst_n`` falls just after an edge with ``edge_tvalid`` and
+       ``edge_tready`` high. The synchronous reset lowers ``edge_tready``
+       only at the next edge, where a transfer completes into logic in reset.
+       ``tile_tvalid`` and ``ring_out_valid`` behave alike.
+     - medium
+     - fixed
+     - The three are gated by their domain's reset synchronizer output, which
+       falls with the reset input.
+     - each reset alone at random phases in mid-traffic, with an assertion
+       that no transfer completes while a reset input is low
+     - |run-R9|
+   * - R10
+     - Macro clock to output 240 ps (derated), 20 ps of wire, 95 ps of 8:1
+       bank select, 50 ps of forwarding select, 305 ps of saturating add and
+       80 ps of setup, uncertainty and OCV give 790 ps in LVT, 110 ps over
+       the period.
+     - high
+     - fixed
+     - The selected read data is registered beside the banks, and the
+       forward and add follow in the next cycle. The read is issued three
+       cycles before the write, for a latency of 12 stages.
+     - placed timing at SS through the bank read data, and three consecutive
+       segments on one word in the testbench
+     - |run-R10|
+   * - R11
+     - With the ingest behind the root gate, the enable flop is the edge port
+       register and is clocked at the root latency (about 30 ps), while the
+       other port registers sit at the leaves (about 300 ps). That is 270 ps
+       outside the 34 ps sign-off window.
+     - high
+     - fixed
+     - The skid buffer and the enable flop are on an ungated branch balanced
+       with the leaves. The enable path to the gate keeps about 240 ps of
+       slack.
+     - the sign-off clock check on the first routed database, and the
+       wake-from-idle run of R6
+     - |run-R11|
+   * - R12
+     - A row of eight single banks leaves 5.1 um channels. Each bank input
+       needs 50 ps of hold, which at two to five delay cells on each of 2,442
+       inputs is 4,900 to 12,000 cells with no room beside the pins.
+     - medium
+     - fixed
+     - Banks form mirrored pairs that share 10.3 um channels, write masks are
+       tied high (1,418 timed inputs remain), and the banks' clock pins are
+       tapped about 50 ps ahead of the register leaves.
+     - floorplan run through global route, reporting channel overflow and
+       the number of hold cells
+     - |run-R12|
+   * - N1
+     - A wall from (10, 5) to (50, 5) pixels, sent as two records split at
+       (30, 5), adds its height twice to pixels 16 to 39 of rows 0 to 12,
+       which lie in segments of both bands. A chrome rectangle from (12, 4)
+       to (52, 28) leaves pixels 24 to 39 of rows 13 to 19 at zero, where the
+       mask has the full chrome height.
+     - high
+     - open
+     - None yet. The specification keeps the additive band of each edge.
+     - split wall and wide polygon cases against the model
+     - |run-N1|
+   * - N2
+     - Tile A renders into buffer 0 while buffer 1 drains the tile before
+       it. The first segment of tile B issues in the cycle after A's last,
+       before the swap is decided, and is added into buffer 1, whose words
+       the drain has not yet read and zeroed.
+     - high
+     - fixed
+     - The buffer is chosen when a tile's first segment or marker issues,
+       and that issue waits until the buffer is clear.
+     - tiles back to back with ``tile_tready`` held low until both buffers
+       are full, then released, expecting every pair whole and in order
+     - |run-N2|
+   * - N3
+     - The ring has no backpressure. Two requests for one node sent two ring
+       cycles apart find the first still waiting for its acknowledge, so the
+       second is lost or overwrites the held request.
+     - medium
+     - fixed
+     - The ring master keeps one request outstanding on the ring, and a
+       request that arrives while one is in the crossing is answered at once
+       with status 10 and not executed.
+     - a second request sent while the first is in the crossing, expecting
+       status 10 for it and a correct response for the first
+     - |run-N3|
+   * - N4
+     - A row written word by word over the ring, with the engine idle between
+       the writes, is read by an edge of that angle after two of its four
+       words, so the edge uses a row half old and half new.
+     - medium
+     - fixed
+     - The 16 entries are staged in the ring domain and committed as one row
+       while the engine is idle.
+     - a row staged while edges of its angle render, committed while busy
+       and while idle, with every edge checked against wholly old or wholly
+       new table contents
+     - |run-N4|
+   * - N5
+     - A core reset after 100 of a tile pair's 256 beats leaves the
+       comparator holding a partial pair, which the next pair's beats would
+       complete into one that looks valid. A decompressor that resumes in
+       mid-tile likewise makes the engine render a tile without its first
+       records.
+     - high
+     - fixed
+     - In the specification. The decompressor and the comparator share the
+       core reset. After it the decompressor resumes at a tile's first record
+       and the comparator discards an unfinished tile pair.
+     - core reset in mid-render and in mid-drain, with the testbench's
+       source and sink following the shared reset, then checked tiles
+     - |run-N5|
+
+.. |run-R1| replace:: R1
+.. |run-R2| replace:: R2
+.. |run-R3| replace:: R3
+.. |run-R4| replace:: R4
+.. |run-R5| replace:: R5
+.. |run-R6| replace:: R6
+.. |run-R7| replace:: R7
+.. |run-R8| replace:: R8
+.. |run-R9| replace:: R9
+.. |run-R10| replace:: R10
+.. |run-R11| replace:: R11
+.. |run-R12| replace:: R12
+.. |run-N1| replace:: N1
+.. |run-N2| replace:: N2
+.. |run-N3| replace:: N3
+.. |run-N4| replace:: N4
+.. |run-N5| replace:: N5
