@@ -374,3 +374,453 @@ idle period is taken only when the ingest has its clock.
 The ring clock ``ring_clk`` (10 ns) is asynchronous to ``clk``. In scan
 shift (mode ``shift``) both clocks run at 10 ns, ``scan_en`` is 1 and every
 clock gate passes the clock.
+
+Floorplan
+---------
+
+Data flows from west to east. Edge records enter on the west edge, the table
+SRAM and the lanes take the west and middle of the core, and the tile banks
+and the drain hold the east half next to the tile pins. Macro sizes and pins
+come from the abstract SRAM models, so the outline and the channel figures are
+estimates until real macros replace them.
+
+Outline
+~~~~~~~
+
+The die is a rectangle 1.6 times as wide as it is high. The core lies 2.16 um
+inside it on every side, and its area is set so that standard cells and
+macros fill 63% of it. The flow computes the outline from the synthesized area
+in this way, and the outline is frozen at RTL freeze. With the first estimate
+of the cell count:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (um2)
+   * - 78,000 standard cells of about 0.16 um2 (estimate)
+     - 12,480
+   * - 16 ``fakeregfile_128x64`` of 8.36 x 33.60 um
+     - 4,494
+   * - one ``fakeram_256x128`` of 16.72 x 84.00 um
+     - 1,404
+   * - cells and macros
+     - 18,379
+   * - core at 63% utilization
+     - 29,173
+
+The core height is rounded to whole rows of 0.27 um and its width to whole
+sites of 0.054 um. This gives a core of 217.40 x 134.19 um (497 rows) in a die
+of 221.72 x 138.51 um. Placement aims at a density of 0.68, which leaves the
+rest of the free area to the clock tree, repair buffers and scan.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - orientation
+     - place
+   * - table SRAM
+     - MY
+     - 21.7 um (a tenth of the core width) from the core's west edge,
+       centred vertically
+   * - banks 0 and 2 of each buffer and layer (8)
+     - four pairs, MY beside R0
+     - a row against the core's north edge, from 109.3 um to its east edge
+   * - banks 1 and 3 of each buffer and layer (8)
+     - four pairs, MY beside R0
+     - a row against the core's south edge, in the same columns
+
+The SRAM has its pins on its west side in R0, so MY turns them east toward the
+table store and the lanes. The strip west of it holds the edge ingest next to
+the edge pins. Lane group 0 writes banks 0 and 2 and lane group 1 banks 1 and
+3, so each bank row serves one lane group and one half of the accumulator.
+Lanes 0 to 3 and their accumulator half lie in the north half of the core,
+lanes 4 to 7 and theirs in the south half, and the broadcast registers at the
+centre of the lane array. The drain and its output register stand between the
+bank rows at the east edge. The ring node and the reset and clock logic stand
+near the south pins in the west half.
+
+A regfile has all 210 signal pins on its 33.6 um west side in R0. The two banks
+of one buffer and layer form a pair, the west one mirrored, so that their pins
+face one channel between them. A pair is 2 x 8.36 + 10.3 = 27.02 um wide, and a
+row of four pairs is 108.08 um, half the core width. With the write masks tied
+high, a bank has 144 signal pins in use (64 read data, 64 write data, two
+7-bit addresses and two enables) besides its two clock pins. The banks of a
+pair share their addresses and write data, so 210 nets leave a channel, or 288
+if they did not share. The channel's 10.3 um mouth offers these vertical
+tracks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - pitch (um)
+     - tracks
+     - for signals
+   * - M3
+     - 0.036
+     - 286
+     - about 140, the rest kept for the channel's own cells
+   * - M5
+     - 0.048
+     - 214
+     - about 200 beside the power straps
+   * - M7
+     - 0.064
+     - 160
+     - about 140 beside the power straps
+   * - total
+     -
+     -
+     - about 480
+
+The nets take 44% of them, or 60% without sharing, which leaves room for pin
+access on M4 and for the tie cells of the write masks. Rows stop 1.08 um short
+of every macro, so 8.14 um of rows remain in the channel. No hold cells are
+planned there (see Clock tree).
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - layer
+     - span
+   * - west
+     - ``edge_*``
+     - 131
+     - M4
+     - the whole edge
+   * - east
+     - ``tile_*``
+     - 260
+     - M4
+     - between the bank rows, 2 um clear of each (63.0 um)
+   * - south
+     - ``clk``, ``rst_n``, ``ring_*``, ``scan_*``
+     - 138
+     - M5
+     - the west half
+
+The tile pins stand about 0.24 um apart, five M4 tracks. The registers of the
+edge skid buffer, the drain's output and the ring node stand near their pins.
+
+Clock tree
+----------
+
+Both clocks enter on the south edge. The core tree divides at its root into two
+branches. The gated branch passes the root clock gate, an ICG cell in the
+``clock_gate`` wrapper placed next to the ``clk`` pin, and feeds the ingest
+FIFO and pipeline, the sequencer, the table store, the lanes, the accumulator,
+the drain and the clock pins of the 17 macros. The ungated branch feeds the
+edge skid buffer, the gate's enable flop, the core half of the ring crossing
+and the core registers. It is balanced with the leaves of the gated branch, so
+every core register sees the same insertion delay, planned at about 300 ps at
+SS with clock wires on M5 to M7. The finer gates that synthesis adds for
+register groups with a common enable hang below the root gate. ``ring_clk``
+has a small tree of its own without a gate.
+
+Enable path
+~~~~~~~~~~~
+
+The enable flop is launched at the leaf latency and the gate captures the
+enable at the root latency, so the path has one period less the difference.
+The flop stands next to the gate and the path is a wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ps
+   * - period
+     - 680
+   * - capture edge at the root gate, root latency
+     - +30
+   * - launch edge at the enable flop, leaf latency
+     - -300
+   * - enable flop clock to output
+     - -75
+   * - wire to the gate
+     - -10
+   * - gate enable setup
+     - -50
+   * - setup uncertainty
+     - -20
+   * - 5% OCV on the 270 ps of launch branch below the root
+     - -14
+   * - slack
+     - 241
+
+The slack lets the leaf latency grow to about 500 ps before the gate limits
+the clock.
+
+Macro clock pins
+~~~~~~~~~~~~~~~~
+
+Every input of the 17 macros needs 50 ps of hold at every corner (abstract
+model, an estimate). With the write masks tied high, 1,418 inputs are timed, 80
+on each bank and 138 on the table SRAM. With the macro clock pins at the leaf
+latency, each input would need about 35 ps of added delay at FF, two to five
+delay cells, and the channels have no room for them. The macros' clock pins
+are therefore taken off the tree before it is built and joined afterwards to a
+tap one buffer level above the register leaves, about 50 ps ahead of them
+(planned). At FF the advance must be at least 35 ps. There the launching
+register's clock to output is about 30 ps, and the two together cover the
+50 ps of hold, the 8 ps hold uncertainty and about 5 ps of OCV.
+
+The advance also launches the macros' read data about 50 ps earlier, which the
+read path of the accumulate loop gains. Addresses and write data into the
+macros lose the same 50 ps and keep over 300 ps of slack.
+
+Port registers
+~~~~~~~~~~~~~~
+
+Sign-off holds every register on a port path within 5% of the period or 30 ps
+of its clock's mean arrival on ASAP7, which is 34 ps or 30 ps at 680 ps. The
+tree is planned to the tighter 30 ps. These registers are the edge skid
+buffer, the enable flop behind ``edge_tready``, the drain's output register
+and, on ``ring_clk``, the ring node's port registers. The ungated branch is
+balanced with the gated leaves for their sake.
+
+Power grid
+----------
+
+The block is one level, so the static drop limit of 3% on each rail is its own
+and counts from the feed points. Sign-off judges the drop at the typical
+corner (0.7 V), which allows 21 mV on VDD and on VSS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - straps
+     - use
+   * - M1, M2
+     - 0.018 um rails along every row
+     - cell supply
+   * - M5
+     - 0.12 um, every 5.4 um for each net
+     - crosses the macros and meets their M4 supply bars
+   * - M6
+     - 0.288 um, every 5.4 um
+     - spreads across the rows
+   * - M7
+     - 0.544 um, every 21.6 um
+     - carries M6 up to M8, leaving M7 otherwise to signals
+   * - M8
+     - 1.6 um, every 10.8 um
+     - mesh, no signals
+   * - M9
+     - 1.6 um, every 10.8 um
+     - mesh, no signals, and the block's supply pins
+
+Vias join each layer to the next where straps of one net cross.
+
+Power estimate
+~~~~~~~~~~~~~~
+
+The block's power at the typical corner, for the sustained workload at
+1.47 GHz, is estimated below. The power of the workload run replaces it at
+sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - basis
+     - mW
+   * - register clock pins
+     - about 8,000 registers at 0.85 fJ a cycle
+     - 10
+   * - clock tree
+     - about 5 pF of wire and buffer input charged a cycle, and the buffers
+     - 5
+   * - logic and register data
+     - about 70,000 cells at 0.15 transitions a cycle and 0.8 fJ a transition
+     - 15
+   * - leakage
+     - mostly the SLVT share
+     - 0.3
+   * - standard cells
+     -
+     - 30
+   * - 16 regfiles
+     - 1.5 mW each (estimate)
+     - 24
+   * - table SRAM
+     - estimate
+     - 2.5
+   * - block
+     -
+     - 57
+
+At 0.7 V this is 81 mA on each rail, 2.8 uA/um2 on average over the core. The
+bank rows are the densest part, with 12 mW of macros in each 108 x 33.6 um row
+(4.7 uA/um2), and the standard-cell area draws about 2.1 uA/um2.
+
+Feed points
+~~~~~~~~~~~
+
+The chip's bumps are planned on a 40 um square lattice for each rail. The VSS
+lattice is offset from the VDD lattice by 20 um in both directions, so
+neighbouring bumps of the two rails stand 28 um apart. A bump lands on a 20 um
+square. For sign-off each bump is represented by feed points on the M9 straps
+of its net, one at each crossing with an M8 strap of the same net inside that
+square, which gives one to four points a bump. The VDD lattice has a bump
+20 um from the core's lower left corner in both directions, and the VSS
+lattice has one at that corner. The block is never fed over every strap.
+
+The drop has two parts. Current spreads from the feed points through the M8
+and M9 mesh, and then descends through M7, M6, M5 and the rails to the cells
+and macros. Each net's M8 and M9 straps form a sheet of
+0.4 ohm/sq x 10.8 / 1.6 = 2.7 ohm/sq in each direction. The mesh was solved as
+a resistor network with a node at every crossing of one net's M8 and M9
+straps, 2.7 ohm between neighbours, each node drawing the current of its
+10.8 x 10.8 um square at the densities above, and the feed points held at the
+supply. The chip may place the block at any offset to its bump lattice, so the
+lattice was moved over the block in steps of an eighth of the pitch. The
+descent is worst in the bank rows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - descent
+     - mV at 4.7 uA/um2
+   * - M1 and M2 rails between M5 straps (5.4 um)
+     - 0.1
+   * - vias from the rails to M5
+     - 0.3
+   * - M5 between M6 straps (5.4 um)
+     - 0.4
+   * - vias from M5 to M6
+     - 0.4
+   * - M6 between M7 straps (21.6 um)
+     - 2.0
+   * - vias from M6 to M7
+     - 0.2
+   * - M7 between M8 straps (10.8 um)
+     - 1.1
+   * - vias from M7 to M9
+     - 0.1
+   * - total
+     - 4.6
+
+.. list-table::
+   :header-rows: 1
+
+   * - bump pitch for each rail
+     - mesh drop at the worst offset (mV)
+     - with the descent (mV)
+     - of 0.7 V
+   * - 40 um
+     - 9.9
+     - 14.5
+     - 2.1%
+   * - 45 um
+     - 17.5
+     - 22.1
+     - 3.2%
+   * - 50 um
+     - 18.5
+     - 23.1
+     - 3.3%
+
+At 40 um the worst offset leaves 6.5 mV, nearly a third of the limit, for the
+error of the power estimate. Wider pitches meet the limit only at favourable
+offsets, so 40 um is chosen. These drops rest on the power estimate and on the
+abstract macro power, so they are estimates.
+
+Accumulate loop budget
+----------------------
+
+The accumulate loop is split over two cycles (see Pipeline and Accumulator). In
+cycle 8 the bank read data passes the 8:1 bank select into the read-data
+register beside the banks. In cycle 9 the forwarding select and the 16-bit
+saturating add take that word, or a forwarded sum, into the write data
+register. Both paths are budgeted at SS in LVT. The macros have only a typical
+view and carry a 10% derate, and every other cell and wire carries 5%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - read path (ps)
+     - add path (ps)
+   * - launch
+     - 240, macro clock to output 218 x 1.10 (estimate)
+     - 75, register clock to output
+   * - wire
+     - 20, up to 60 um
+     - 10
+   * - select
+     - 95, 8:1 bank select
+     - 50, forwarding select
+   * - add
+     -
+     - 305, 16-bit saturating add
+   * - setup of a scan flop
+     - 25
+     - 25
+   * - setup uncertainty
+     - 20
+     - 20
+   * - 5% OCV on the data path outside the macro
+     - 6
+     - 22
+   * - 5% OCV on each clock branch below the common point
+     - 10
+     - 5
+   * - total
+     - 416
+     - 512
+   * - slack at 680 ps
+     - 264
+     - 168
+
+The read path gains another 50 ps from the early tap of the macro clock pins.
+The add path sets the clock. Its slack keeps room for the forwarding compare,
+which is made a cycle earlier and stays off the path. Done in one cycle, the
+loop would need about 790 ps.
+
+Test
+----
+
+Every flop is a scan flop except the two flops of each reset synchronizer,
+which need the asynchronous reset that no ASAP7 scan flop has. The flow swaps
+plain flops for ``SDFH`` scan flops of the same size and threshold after the
+floorplan, and stitches them by location after global placement into 16
+chains on ``scan_in`` and ``scan_out``. Chains 0 to 14 hold the flops of
+``clk``, each chain one column of the die, and chain 15 holds those of
+``ring_clk``. No chain mixes the two clocks, so no lockup latch is needed.
+Each chain runs up one half of its column and back down the other, so both of
+its ends lie near the scan pins on the south edge. A chain never ends on the
+first stage of a synchronizer.
+
+ASAP7 scan flops have only ``QN``, so every flop inverts the value it shifts.
+A value shifted into a chain of ``n`` flops leaves ``scan_out`` after ``n``
+cycles, inverted when ``n`` is odd. The scan shift simulation flushes every
+chain with this expectation.
+
+In shift mode ``scan_en`` is high, both clocks run at 10 ns, and every clock
+gate passes the clock through its test enable, which is tied to ``scan_en``.
+In functional mode ``scan_en`` is held low. The ring chain holds every flop of
+the ring domain, the 512 staging bits among them, so at about 650 flops it is
+longer than the core chains of about 490 (estimates), and it sets the shift
+time.
+
+Sizing
+------
+
+Trial synthesis of the complete RTL gives the placed-cell count that fixes the
+lane count. ``LANES`` will be 4, 8 or 12, whichever comes nearest 78,000
+placed cells, and the outline is then computed from the synthesized area as
+under Floorplan, before RTL freeze. Note that the specification's throughput
+goal of 7.8 pixel updates a cycle can be met only with 8 or 12 lanes.
