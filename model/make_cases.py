@@ -8,6 +8,9 @@ from pathlib import Path
 
 import render_model as model
 
+LANES = model.DEFAULT_LANES
+COLUMNS = (model.TILE_WIDTH + LANES - 1) // LANES
+LAST = COLUMNS - 1
 MAX_RECORDS = 2048
 MAX_BEATS = 4096
 LOW = -6000
@@ -80,8 +83,8 @@ def edge_in_band(generator, rows, segments, depth, angle, layer, tile_last=False
     row_first, row_last = rows
     segment_first, segment_last = segments
     for _ in range(1000):
-        col_first = generator.randint(8 * segment_first, 8 * segment_first + 7)
-        col_last = generator.randint(max(col_first, 8 * segment_last), 8 * segment_last + 7)
+        col_first = generator.randint(LANES * segment_first, min(LANES * segment_first + LANES, model.TILE_WIDTH) - 1)
+        col_last = generator.randint(max(col_first, LANES * segment_last), min(LANES * segment_last + LANES, model.TILE_WIDTH) - 1)
         try:
             x_low, x_high = pick_span(generator, col_first, col_last, model.TILE_WIDTH)
             y_low, y_high = pick_span(generator, row_first, row_last, model.TILE_HEIGHT)
@@ -148,8 +151,8 @@ def case_normal(generator):
 
 
 CORNERS = [
-    ((0, 0), (0, 0)), ((0, 0), (7, 7)), ((31, 31), (0, 0)), ((31, 31), (7, 7)),
-    ((0, 1), (0, 0)), ((0, 0), (6, 7)), ((30, 31), (7, 7)), ((31, 31), (0, 1)),
+    ((0, 0), (0, 0)), ((0, 0), (LAST, LAST)), ((31, 31), (0, 0)), ((31, 31), (LAST, LAST)),
+    ((0, 1), (0, 0)), ((0, 0), (LAST - 1, LAST)), ((30, 31), (LAST, LAST)), ((31, 31), (0, 1)),
 ]
 
 
@@ -183,16 +186,16 @@ def case_overlap(generator):
     for gap in (1, 2, 3):
         # same tile
         for layer_a, layer_b in ((0, 0), (1, 1), (0, 1), (1, 0)):
-            records += [edge((0, 0), (0, 3), layer_a), edge((0, 0), (4 - gap, 7), layer_b)]
-            records += [edge((31, 31), (2, 7), layer_a), edge((31, 31), (8 - gap, 7), layer_b)]
-            records += [edge((4, 19), (1, 3), layer_a), edge((19, 31), (4 - gap, 6), layer_b)]
+            records += [edge((0, 0), (0, 3), layer_a), edge((0, 0), (4 - gap, LAST), layer_b)]
+            records += [edge((31, 31), (LAST - 5, LAST), layer_a), edge((31, 31), (LAST + 1 - gap, LAST), layer_b)]
+            records += [edge((4, 19), (1, 3), layer_a), edge((19, 31), (4 - gap, LAST), layer_b)]
 
         # across the tile boundary
         layer = gap % 2
-        records += [edge((10, 25), (4, 7), layer, True), edge((25, 31), (8 - gap, 7), layer)]
+        records += [edge((10, 25), (LAST - 3, LAST), layer, True), edge((25, 31), (LAST + 1 - gap, LAST), layer)]
 
     # chain along the bottom row
-    for index in range(4):
+    for index in range(COLUMNS - 3):
         layer = index % 2 if index < 2 else 0
         records.append(edge((31, 31), (index, index + 3), layer))
     records[-1] = tile_end(records[-1])
@@ -268,9 +271,9 @@ def case_saturation(generator):
 
 
 SUSTAINED_SHAPES = [
-    ((0, 0), (0, 3)), ((0, 0), (4, 7)), ((31, 31), (0, 3)), ((31, 31), (4, 7)),
-    ((0, 1), (0, 1)), ((0, 1), (6, 7)), ((30, 31), (0, 1)), ((30, 31), (6, 7)),
-    ((0, 0), (2, 5)), ((31, 31), (3, 6)),
+    ((0, 0), (0, 3)), ((0, 0), (LAST - 3, LAST)), ((31, 31), (0, 3)), ((31, 31), (LAST - 3, LAST)),
+    ((0, 1), (0, 1)), ((0, 1), (LAST - 1, LAST)), ((30, 31), (0, 1)), ((30, 31), (LAST - 1, LAST)),
+    ((0, 0), (1, 4)), ((31, 31), (1, 4)),
 ]
 
 
@@ -366,7 +369,6 @@ def build_cases():
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--output", type=Path, default=Path(__file__).resolve().parent.parent / "tests" / "cases")
-    parser.add_argument("--lanes", type=int, choices=(4, 8, 12), default=model.DEFAULT_LANES)
     arguments = parser.parse_args()
 
     cases, table = build_cases()
@@ -376,7 +378,7 @@ def main():
         if folder.exists():
             shutil.rmtree(folder)
         reserved = random.Random(109) if name == "normal" else None
-        edges, segments, markers, beats = write_case(folder, records, table, reserved, arguments.lanes)
+        edges, segments, markers, beats = write_case(folder, records, table, reserved, LANES)
         print(f"{name:14} {edges:6} {segments:9} {markers:8} {beats:6}")
     return 0
 

@@ -1,5 +1,5 @@
 module render_engine #(
-    parameter int LANES = 8
+    parameter int LANES = 12
 ) (
     input  logic         clk,
     input  logic         rst_n,

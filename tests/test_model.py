@@ -173,7 +173,7 @@ class Band(unittest.TestCase):
     def test_inside(self):
         edge = record(4000, 3000, 6000, 5000)
         self.assertEqual(model.edge_band(edge), model.Band(4, 27, 8, 30))
-        segments = model.edge_segments(model.edge_band(edge))
+        segments = model.edge_segments(model.edge_band(edge), lanes=8)
         self.assertEqual(len(segments), 24 * 3)
         self.assertEqual(segments[:4], [(4, 1), (4, 2), (4, 3), (5, 1)])
         self.assertEqual(segments[-1], (27, 3))
@@ -181,7 +181,8 @@ class Band(unittest.TestCase):
     def test_clipped_on_every_side(self):
         edge = record(20000, 12000, -5000, -5000)
         self.assertEqual(model.edge_band(edge), model.Band(0, 31, 0, 63))
-        self.assertEqual(len(model.edge_segments(model.edge_band(edge))), 256)
+        self.assertEqual(len(model.edge_segments(model.edge_band(edge), lanes=8)), 256)
+        self.assertEqual(len(model.edge_segments(model.edge_band(edge), lanes=12)), 192)
 
     def test_wholly_outside(self):
         outside = [
@@ -278,7 +279,7 @@ class Tiles(unittest.TestCase):
         self.assertEqual(len(tiles), 2)
         self.assertTrue(all(value == 0 for layer in tiles[0] for row in layer for value in row))
         self.assertEqual(tiles[1][0][0][0], 1875)
-        self.assertEqual(model.issue_slots([blank, normal, miss]), (48, 2))
+        self.assertEqual(model.issue_slots([blank, normal, miss], lanes=8), (48, 2))
         self.assertEqual(len(model.render_stream([blank, normal, miss, normal], table)), 512)
 
     def test_drain_order(self):
@@ -333,7 +334,7 @@ def read_hex(path, digits):
 
 class Cases(unittest.TestCase):
     def case_folders(self):
-        folders = sorted(folder for folder in CASES.iterdir() if folder.is_dir())
+        folders = sorted(folder for folder in CASES.iterdir() if (folder / "count.hex").is_file())
         self.assertTrue(folders, "no generated cases")
         return folders
 
