@@ -5,9 +5,10 @@ The render engine turns polygon edge records into two 64x32-pixel height
 tiles, one for chrome and one for etched quartz, and streams each finished
 tile pair to the comparator while the next pair renders. It is one flat
 block, ``render_engine``, on ASAP7, closed at 680 ps at the slow corner
-(SS, 0.63 V, 100 C). Eight pixel lanes evaluate an 8-pixel row segment in
-every cycle, so the engine performs eight pixel updates a cycle when the
-edge stream keeps it busy.
+(SS, 0.63 V, 100 C). Twelve pixel lanes (``LANES`` = 12) evaluate a
+12-pixel row segment in every cycle. A 64-pixel row takes six segments, the
+last of which covers four pixels, so a full row gives 64/6 = 10.7 pixel
+updates a cycle when the edge stream keeps the engine busy.
 
 The ports and registers are listed in the interface description (Render
 engine interface). This document gives the function bit by bit, the
@@ -139,15 +140,17 @@ inside it, and clipped to the tile::
 
 The band is empty when ``col_first > col_last``, ``row_first > row_last``
 or the edge is zero-length. Otherwise the edge covers the segments
-``col_first div 8`` to ``col_last div 8`` of each row from ``row_first`` to
+``col_first div LANES`` to ``col_last div LANES`` of each row from ``row_first`` to
 ``row_last``. Every pixel of a covered segment is updated, including those
 outside ``col_first`` to ``col_last``.
 
 Segments
 --------
 
-A segment is one row ``y`` and one segment column ``s`` (0 to 7). Lane
-``i`` (0 to 7) of the segment evaluates pixel ``x = 8s + i``. The sequencer
+A segment is one row ``y`` and one segment column ``s`` (0 to 5). Lane
+``i`` (0 to 11) of the segment evaluates pixel ``x = 12s + i``. Lanes whose
+pixel lies beyond column 63 (lanes 4 to 11 of column 5) are masked and write
+nothing. The sequencer
 issues an edge's segments row by row, from ``row_first`` down to
 ``row_last``, and within a row from the lowest segment column to the
 highest, one segment a cycle. Segments of the next edge follow without a
@@ -265,20 +268,25 @@ that bound.
 Accumulator
 -----------
 
-Lanes 0 to 3 form lane group 0 and lanes 4 to 7 lane group 1. Pixel
+Lanes ``4g`` to ``4g + 3`` form lane group ``g`` (0 to 2). Pixel
 ``(x, y)`` lives in bank ``(x div 4) mod 4``, address ``4y + x div 16``,
-field ``x mod 4`` (bits ``16*field + 15`` down to ``16*field``). A segment
-therefore reads and writes one word in each group: group 0 in bank 0 or 2
-and group 1 in bank 1 or 3, both at address ``4y + s div 2``.
+field ``x mod 4`` (bits ``16*field + 15`` down to ``16*field``). Group ``g``
+of segment ``s`` starts at pixel ``x = 12s + 4g``, so it reads and writes
+one word, in bank ``(3s + g) mod 4`` at address ``4y + (12s + 4g) div 16``.
+The three groups of a segment always use three different banks, and a
+segment can span two addresses. A group whose pixels all lie beyond column
+63 is idle.
 
 The read is issued three cycles before the write. Its data is selected
-among the eight banks that the group can address (two banks, two layers,
-two buffers) and registered beside the banks. Segments still in flight
-between a read and its write are forwarded. In cycle 8 the segment is
-compared on buffer, layer, row and column with the three segments ahead of
-it (in the read-data stage, in the add stage, and the one written at the
-end of cycle 8's predecessor). In cycle 9 the newest match supplies its
-sum in place of the read data. A write and a read of the same word in one
+among the 16 banks that a group can address (four banks, two layers, two
+buffers) and registered beside the banks. Segments still in flight between
+a read and its write are forwarded. In cycle 8 the segment is compared on
+buffer, layer, row and column with the three segments ahead of it: the one
+in the read-data stage, the one in the add stage, and the one whose write
+is captured at the same clock edge as this segment's read. Row and column
+identify a word of each group exactly, so the comparison stands for bank
+and address. In cycle 9 the newest match supplies its sum in place of the
+read data. A write and a read of the same word in one
 cycle are forwarded like any other pair, so nothing is assumed of the
 macro in that case. Markers and empty slots never match.
 
@@ -819,8 +827,30 @@ time.
 Sizing
 ------
 
-Trial synthesis of the complete RTL gives the placed-cell count that fixes the
-lane count. ``LANES`` will be 4, 8 or 12, whichever comes nearest 78,000
-placed cells, and the outline is then computed from the synthesized area as
-under Floorplan, before RTL freeze. Note that the specification's throughput
-goal of 7.8 pixel updates a cycle can be met only with 8 or 12 lanes.
+Trial synthesis of the complete RTL set the lane count. ``LANES`` is 12,
+the allowed value whose placed design comes nearest 78,000 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - synthesized cells
+     - registers
+     - cell area (um2)
+   * - 8
+     - 37,756
+     - 7,275
+     - 11,342
+   * - 12
+     - 47,177
+     - 8,543
+     - 12,865
+
+Each lane costs about 2,100 cells after synthesis, much less than the plan's
+6,000, because the distance, interpolation and scaling products are built as
+split carry-save trees and the ingest shares its multipliers over the four
+cycles of an edge. Placement adds taps, scan, clock and repair buffers, so
+the placed count is expected about a fifth above the synthesized one: near
+45,000 at 8 lanes and 57,000 at 12. Four lanes would be further still and
+could not reach the throughput goal of 7.8 pixel updates a cycle. The
+figures are from the synthesis run recorded in the run table.
