@@ -31,9 +31,6 @@ set_keep_registers
 set_design_rules -same_polarity
 set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 8
 
-# SLVT only where timing needs it
-set_layout_estimate -figures {leak_price 0.15}
-
 read_rtl -top $top {*}$::env(SYNTH_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
