@@ -9,8 +9,12 @@ set_clock_uncertainty -setup 200 [get_clocks ring_clk]
 set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 
 # scan enable
-# Held low in this mode. The flow sets SCAN_EN_FREE to time shift paths beside functional ones, so that they get hold repair.
-if {![info exists ::env(SCAN_EN_FREE)] || !$::env(SCAN_EN_FREE)} {
+# Held low in this mode. The flow sets SCAN_EN_FREE to time shift paths beside functional ones, so that
+# they get hold repair. Both modes hold scan_en constant, so its own setup paths are left untimed there
+# too, and its tree is still built for slew and fanout.
+if {[info exists ::env(SCAN_EN_FREE)] && $::env(SCAN_EN_FREE)} {
+    set_false_path -setup -from [get_ports scan_en]
+} else {
     set_case_analysis 0 [get_ports scan_en]
 }
 
