@@ -25,9 +25,9 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) FLOW_HOME=$(FLOW_HOME) \
 	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) \
 	-o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
-FLOOR_FILES := flow/config.mk flow/outline.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/check_grid.tcl \
+FLOOR_FILES := flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/check_grid.tcl \
 	flow/taps.tcl flow/pdn.tcl
-PLACE_FILES := flow/config.mk flow/scan_stitch.tcl
+PLACE_FILES := flow/config.mk flow/scan_stitch.tcl flow/place_timing.tcl
 
 # A stage runs again when the content of its inputs changes: its stamp file is rewritten only then.
 define stamp

@@ -20,7 +20,7 @@ export GDS_ALLOW_EMPTY = fake.*
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL*
 
 # floorplan
-export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/outline.tcl
+export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
 export IO_CONSTRAINTS      = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
@@ -31,4 +31,4 @@ export POST_PDN_TCL        = $(FLOW_DIR)/check_grid.tcl
 # placement
 export PLACE_DENSITY                 = 0.68
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
-export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/report_place.tcl
+export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/place_timing.tcl

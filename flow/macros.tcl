@@ -36,7 +36,7 @@ place_macro -macro_name $table -location [list $table_x $table_y] -orientation M
 # tile banks
 # Two rows of eight against the north and south edges of the east half. Each pair is MY beside R0,
 # so that both banks' pins face one shared channel. The bank number is the generate index in the
-# instance path: lane group 0 writes the even banks, which go north, and group 1 the odd ones.
+# instance path. Banks 0 and 2 of each buffer and layer (the even numbers) go north, 1 and 3 south.
 set north {}
 set south {}
 foreach bank [instances_of fakeregfile_128x64 16] {

@@ -1,4 +1,8 @@
-# Sets DIE_AREA and CORE_AREA for the flow's floorplan step, which reads them right after this hook.
+# The platform's cells barred in synthesis stay barred in the floorplan's timing repair.
+set_dont_use $::env(DONT_USE_CELLS)
+
+# outline
+# DIE_AREA and CORE_AREA are set for the flow's floorplan step, which reads them right after this hook.
 
 set utilization 0.63
 set aspect      1.6
