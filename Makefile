@@ -90,8 +90,9 @@ $(PLACE_DEF): $(BUILD)/stamps/place $(FLOOR_DEF)
 picture: $(PICTURE)
 
 $(PICTURE): $(PLACE_DEF) flow/picture.tcl
-	DEF_FILE=$(PLACE_DEF) PICTURE=$@ PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
+	DEF_FILE=$(PLACE_DEF) PICTURE=$(BUILD)/layout.png PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
 		openroad -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
+	convert $(BUILD)/layout.png -colors 16 -strip $@
 
 # floorplan and scan targets, on the placed block and on a bad case that must fail
 check_floorplan: $(PLACE_DEF)
