@@ -9,6 +9,7 @@ set_clock_uncertainty -setup 200 [get_clocks ring_clk]
 set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 
 # scan enable
+# Held high in this mode, so every scan flop takes its scan input and every clock gate passes the clock.
 set_case_analysis 1 [get_ports scan_en]
 
 source constraints/common.sdc
