@@ -39,7 +39,7 @@ endef
 # seconds of each stage
 TIMED = /usr/bin/time -f "$(1) %e s" -a -o $(BUILD)/times.txt
 
-.PHONY: all synth floorplan place picture check_floorplan check_floorplan_bad FORCE
+.PHONY: all synth floorplan place picture early check_floorplan check_floorplan_bad FORCE
 all: synth floorplan place picture check_floorplan
 
 # synthesis
@@ -93,6 +93,10 @@ $(PICTURE): $(PLACE_DEF) flow/picture.tcl
 	DEF_FILE=$(PLACE_DEF) PICTURE=$(BUILD)/layout.png PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
 		openroad -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
 	convert $(BUILD)/layout.png -colors 16 -strip $@
+
+# sign-off's early checks of constraints and taps on the placed block
+early: $(PLACE_DEF)
+	signoff run signoff/$(DESIGN).toml --early $(PLACE_DEF) --out $(BUILD)/early -j $(THREADS)
 
 # floorplan and scan targets, on the placed block and on a bad case that must fail
 check_floorplan: $(PLACE_DEF)
