@@ -34,7 +34,7 @@ set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 8
 read_rtl -top $top {*}$::env(SYNTH_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize -stages $out/stages
+synthesize -effort high -stages $out/stages
 report_results
 report_results > $out/results.txt
 report_cell_usage -flat > $out/cells.txt
