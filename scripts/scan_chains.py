@@ -1,0 +1,255 @@
+#!/usr/bin/env python3
+"""Trace the scan chains of a render engine netlist from scan_in[k] through SI and QN to scan_out[k].
+
+Usage: scan_chains.py NETLIST [--plusargs FILE]
+
+Each chain's length and inversion parity go to FILE as plusargs for the scan shift testbench. The exit
+code is 1 if a chain breaks, branches, loops, ends on the wrong output or mixes clocks, or if a scan flop
+is on no chain. A broken chain still gets a length in FILE, counted from both of its ends, so that the
+testbench shows how it fails. A chain whose last flop takes data from the other clock is noted, since
+it may be the first stage of a synchronizer.
+"""
+
+import argparse
+import re
+import sys
+
+CHAINS = 16
+SCAN_FLOP = "SDFH"
+FLOPS = ("SDFH", "DFF", "ASYNC_DFF")
+BUFFERS = ("BUF", "HB")
+INVERTERS = ("INV", "CKINV")
+CLOCK_GATE = "ICG"
+OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
+
+INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.S | re.M)
+PIN = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
+PORT = re.compile(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s*)?(\S+)\s*;", re.M)
+
+
+class Netlist:
+    def __init__(self, path):
+        text = open(path).read()
+        self.text = text
+        self.inputs = set()
+        self.outputs = set()
+        for direction, high, low, name in PORT.findall(text):
+            ports = self.inputs if direction == "input" else self.outputs
+            if high:
+                ports.update(f"{name}[{bit}]" for bit in range(min(int(high), int(low)), max(int(high), int(low)) + 1))
+            else:
+                ports.add(name)
+
+        self.cells = {}
+        self.spans = {}
+        self.loads = {}
+        self.drivers = {}
+        for match in INSTANCE.finditer(text):
+            master, name, body = match.groups()
+            if master in ("module", "input", "output", "wire"):
+                continue
+            pins = {pin: net for pin, net in PIN.findall(body) if net}
+            self.cells[name] = (master, pins)
+            self.spans[name] = match.span(3)
+            for pin, net in pins.items():
+                if pin in OUTPUT_PINS:
+                    self.drivers[net] = (name, pin)
+                else:
+                    self.loads.setdefault(net, []).append((name, pin))
+
+    def master(self, name):
+        return self.cells[name][0]
+
+    def pin(self, name, pin):
+        return self.cells[name][1].get(pin)
+
+    # scan inputs and scan outputs behind a net, through buffers and inverters
+    def ends(self, net):
+        found = []
+        stack = [(net, 0)]
+        seen = set()
+        while stack:
+            current, inverted = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            if current in self.outputs and current.startswith("scan_out["):
+                found.append(("port", current, inverted))
+            for name, pin in self.loads.get(current, []):
+                master = self.master(name)
+                if pin == "SI" and master.startswith(SCAN_FLOP):
+                    found.append(("flop", name, inverted))
+                elif pin == "A" and master.startswith(BUFFERS) and self.pin(name, "Y"):
+                    stack.append((self.pin(name, "Y"), inverted))
+                elif pin == "A" and master.startswith(INVERTERS) and self.pin(name, "Y"):
+                    stack.append((self.pin(name, "Y"), inverted ^ 1))
+        return found
+
+    # the scan flop or input port that drives a net, through buffers and inverters
+    def source(self, net):
+        inverted = 0
+        for _ in range(64):
+            if net in self.inputs:
+                return ("port", net, inverted)
+            driver = self.drivers.get(net)
+            if driver is None:
+                return None
+            name, pin = driver
+            master = self.master(name)
+            if pin == "QN" and master.startswith(SCAN_FLOP):
+                return ("flop", name, inverted)
+            if master.startswith(BUFFERS):
+                net = self.pin(name, "A")
+            elif master.startswith(INVERTERS):
+                net = self.pin(name, "A")
+                inverted ^= 1
+            else:
+                return None
+        return None
+
+    # the clock port of a flop, through the clock tree and its gates
+    def clock(self, name):
+        net = self.pin(name, "CLK")
+        for _ in range(64):
+            if net is None:
+                return None
+            if net in self.inputs:
+                return net
+            driver = self.drivers.get(net)
+            if driver is None:
+                return None
+            master = self.master(driver[0])
+            if master.startswith(CLOCK_GATE):
+                net = self.pin(driver[0], "CLK")
+            elif master.startswith(BUFFERS + INVERTERS):
+                net = self.pin(driver[0], "A")
+            else:
+                return None
+        return None
+
+    # whether a flop takes data from a flop of another clock within three levels of logic
+    def crossing(self, name, clock):
+        nets = [self.pin(name, "D")]
+        for _ in range(3):
+            following = []
+            for net in nets:
+                driver = self.drivers.get(net)
+                if driver is None:
+                    continue
+                master = self.master(driver[0])
+                if master.startswith(FLOPS):
+                    if self.clock(driver[0]) != clock:
+                        return True
+                elif not master.startswith(CLOCK_GATE):
+                    following += [net for pin, net in self.cells[driver[0]][1].items() if pin not in OUTPUT_PINS]
+            nets = following
+        return False
+
+
+class Chain:
+    def __init__(self, index):
+        self.index = index
+        self.flops = []
+        self.tail = []
+        self.parity = 0
+        self.problems = []
+
+    @property
+    def length(self):
+        return len(self.flops) + len(self.tail)
+
+
+def trace(netlist, index):
+    chain = Chain(index)
+    net = f"scan_in[{index}]"
+    on_chain = set()
+    while True:
+        found = netlist.ends(net)
+        if len(found) != 1:
+            where = chain.flops[-1] if chain.flops else net
+            if found:
+                chain.problems.append(f"branches after {where} to {', '.join(end[1] for end in found)}")
+            else:
+                chain.problems.append(f"breaks after {where} ({len(chain.flops)} flops)")
+            break
+        kind, name, inverted = found[0]
+        chain.parity ^= inverted
+        if kind == "port":
+            if name != f"scan_out[{index}]":
+                chain.problems.append(f"ends at {name}")
+            return chain
+        if name in on_chain:
+            chain.problems.append(f"loops at {name}")
+            return chain
+        on_chain.add(name)
+        chain.flops.append(name)
+        chain.parity ^= 1
+        net = netlist.pin(name, "QN")
+
+    # the rest of a broken chain, from its output back to the break
+    net = f"scan_out[{index}]"
+    while True:
+        found = netlist.source(net)
+        if found is None or found[0] == "port" or found[1] in on_chain:
+            break
+        kind, name, inverted = found
+        on_chain.add(name)
+        chain.tail.insert(0, name)
+        chain.parity ^= inverted ^ 1
+        net = netlist.pin(name, "SI")
+    return chain
+
+
+def check(netlist, chains):
+    problems = []
+    notes = []
+    for chain in chains:
+        problems += [f"chain {chain.index} {problem}" for problem in chain.problems]
+        members = chain.flops + chain.tail
+        clocks = sorted({str(netlist.clock(name)) for name in members})
+        chain.clock = "/".join(clocks)
+        if len(clocks) > 1:
+            problems.append(f"chain {chain.index} mixes clocks {', '.join(clocks)} with no lockup latch")
+        if members and netlist.crossing(members[-1], clocks[0]):
+            notes.append(f"chain {chain.index} ends on {members[-1]}, which takes data from another clock")
+
+    scan_flops = {name for name, (master, _) in netlist.cells.items() if master.startswith(SCAN_FLOP)}
+    stitched = [name for chain in chains for name in chain.flops + chain.tail]
+    if len(stitched) != len(set(stitched)):
+        problems.append(f"{len(stitched) - len(set(stitched))} scan flops are on two chains")
+    missing = scan_flops - set(stitched)
+    if missing:
+        problems.append(f"{len(missing)} scan flops are on no chain, such as {sorted(missing)[0]}")
+    return problems, notes, len(scan_flops)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("netlist")
+    parser.add_argument("--plusargs", help="file for the testbench's chain lengths and parities")
+    arguments = parser.parse_args()
+
+    netlist = Netlist(arguments.netlist)
+    chains = [trace(netlist, index) for index in range(CHAINS)]
+    problems, notes, scan_flops = check(netlist, chains)
+
+    print("chain  clock     length  parity  last flop")
+    for chain in chains:
+        last = (chain.flops + chain.tail or ["-"])[-1]
+        print(f"{chain.index:5}  {chain.clock:8}  {chain.length:6}  {chain.parity:6}  {last}")
+    print(f"scan flops: {scan_flops} in the netlist, {sum(chain.length for chain in chains)} on chains")
+    if arguments.plusargs:
+        with open(arguments.plusargs, "w") as plusargs:
+            for chain in chains:
+                plusargs.write(f"+chain_length_{chain.index}={chain.length}\n")
+                plusargs.write(f"+chain_parity_{chain.index}={chain.parity}\n")
+    for note in notes:
+        print("NOTE " + note)
+    for problem in problems:
+        print("MISS " + problem)
+    print("chain trace: %s" % ("fail" if problems else "pass"))
+    return 1 if problems else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
