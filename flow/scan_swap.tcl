@@ -50,8 +50,13 @@ foreach inst $gates {
     }
     if {$net ne "NULL"} {
         $test_enable disconnect
-        set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-        if {![llength $loads] && ![llength [$net getBTerms]]} {
+        set loads [llength [$net getBTerms]]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        if {!$loads} {
             foreach iterm [$net getITerms] {
                 odb::dbInst_destroy [$iterm getInst]
             }
