@@ -2,7 +2,7 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
 set core  [$block getCoreArea]
-set bank_height 33.6
+set bank_height [expr {double([[[ord::get_db] findMaster fakeregfile_128x64] getHeight]) / $dbu}]
 
 proc port_names {patterns} {
     lmap port [get_ports $patterns] { get_full_name $port }
