@@ -37,29 +37,36 @@ proc clock_source {iterm} {
     return ""
 }
 
-# A chain must not end on the first stage of a synchronizer, whose data comes from the other clock,
-# at most through an inverter or a buffer.
+# A chain must not end on the first stage of a synchronizer, whose data comes from a register of the
+# other clock through at most a few gates, such as the synchronizer's own reset gate.
 proc first_stage {inst domain} {
-    set net [[$inst findITerm D] getNet]
-    for {set depth 0} {$depth < 3 && $net ne "NULL"} {incr depth} {
-        set driver "NULL"
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
+    set nets [list [[$inst findITerm D] getNet]]
+    for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+        set inputs {}
+        foreach net $nets {
+            if {$net eq "NULL"} {
+                continue
+            }
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal]} {
+                    continue
+                }
                 set driver [$iterm getInst]
+                set clock [$driver findITerm CLK]
+                if {$clock ne "NULL"} {
+                    if {[clock_source $clock] ne $domain} {
+                        return 1
+                    }
+                    continue
+                }
+                foreach input [$driver getITerms] {
+                    if {[$input isInputSignal]} {
+                        lappend inputs [$input getNet]
+                    }
+                }
             }
         }
-        if {$driver eq "NULL"} {
-            return 0
-        }
-        set clock [$driver findITerm CLK]
-        if {$clock ne "NULL"} {
-            return [expr {[clock_source $clock] ne $domain}]
-        }
-        set input [$driver findITerm A]
-        if {$input eq "NULL"} {
-            return 0
-        }
-        set net [$input getNet]
+        set nets $inputs
     }
     return 0
 }
