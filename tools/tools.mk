@@ -1,3 +1,5 @@
 SYNTH_EXE    := gatesyn
 SYNTH_SCRIPT := tools/synth.tcl
 PNR_EXE      := /usr/local/bin/laypnr
+EQUIV_CHECK  := python3 tools/eqcheck.py
+SCAN_SHIFT   := tools/scan_shift.sh
