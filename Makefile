@@ -106,3 +106,22 @@ check_floorplan: $(PLACE_DEF)
 check_floorplan_bad:
 	! $(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan_bad/render_engine.def \
 		--netlist tests/cases/floorplan_bad/render_engine.v --chains --flow-layer M9
+
+# continuous integration: function checks, the flow at full size and the project's own checks, each seen to fail on a bad case
+CI_OUT := build/ci
+
+.PHONY: ci ci_function ci_flow ci_checks
+ci: ci_function ci_flow ci_checks
+
+ci_function:
+	$(PYTHON) -m unittest
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out $(CI_OUT)/function -j $(THREADS)
+
+ci_flow: place check_floorplan check_floorplan_bad
+	signoff run signoff/$(DESIGN).toml --early $(PLACE_DEF) --out $(CI_OUT)/early -j $(THREADS)
+
+ci_checks: place
+	$(EQUIV_CHECK) $(NETLIST) $(BUILD)/synth/stages
+	$(EQUIV_CHECK) --bad tests/cases/eqcheck_bad/change_gate.py $(NETLIST) $(BUILD)/synth/stages
+	$(SCAN_SHIFT) --db $(BUILD)/place/$(DESIGN).odb
+	$(SCAN_SHIFT) --db $(BUILD)/place/$(DESIGN).odb --broken cut
