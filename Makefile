@@ -117,7 +117,7 @@ ci_function:
 	$(PYTHON) -m unittest
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out $(CI_OUT)/function -j $(THREADS)
 
-ci_flow: place check_floorplan check_floorplan_bad
+ci_flow: place check_floorplan check_floorplan_bad check_vt check_vt_bad
 	signoff run signoff/$(DESIGN).toml --early $(PLACE_DEF) --out $(CI_OUT)/early -j $(THREADS)
 
 ci_checks: place
@@ -125,3 +125,10 @@ ci_checks: place
 	$(EQUIV_CHECK) --bad tests/cases/eqcheck_bad/change_gate.py $(NETLIST) $(BUILD)/synth/stages
 	$(SCAN_SHIFT) --db $(BUILD)/place/$(DESIGN).odb
 	$(SCAN_SHIFT) --db $(BUILD)/place/$(DESIGN).odb --broken cut
+
+# threshold mix of the placed block, and a case over the limit that must fail
+check_vt: $(PLACE_DEF)
+	$(PYTHON) scripts/check_vt.py $(PLACE_DEF)
+
+check_vt_bad:
+	! $(PYTHON) scripts/check_vt.py tests/cases/vt_bad/render_engine.def
