@@ -35,6 +35,7 @@ module render_engine_tb;
     localparam logic [7:0] REG_TABLE_COMMIT    = 8'h08;
     localparam logic [7:0] REG_TABLE_STAGE     = 8'h40;
 
+    localparam logic [1:0] BUFFER_RENDERING = 2'd1;
     localparam logic [1:0] BUFFER_FULL     = 2'd2;
     localparam logic [1:0] BUFFER_DRAINING = 2'd3;
 
@@ -959,7 +960,7 @@ module render_engine_tb;
     endtask
 
     task automatic commit_row(input int angle, input logic [1:0] expected);
-        ring_write(REG_TABLE_COMMIT, 32'(angle), expected);
+        ring_write(REG_TABLE_COMMIT, {next_random(STREAM_TEST)[31:6], 6'(angle)}, expected);
     endtask
 
     task automatic load_table();
@@ -1064,7 +1065,7 @@ module render_engine_tb;
     // registers
 
     task automatic clear_counters();
-        ring_write(REG_COUNTER_CONTROL, 32'h1, DONE);
+        ring_write(REG_COUNTER_CONTROL, next_random(STREAM_TEST) | 32'h1, DONE);
         edges_accepted     = 0;
         segments_accepted  = 0;
         tiles_drained      = 0;
@@ -1094,13 +1095,26 @@ module render_engine_tb;
         check_idle_status();
     endtask
 
-    task automatic check_buffers_held(input string when);
+    task automatic check_buffers_held(input logic [1:0] other_state, input string when);
         logic [31:0] value;
         ring_read(REG_STATUS, value, DONE);
         if (value[31:6] !== '0 || value[0] !== 1'b1 || value[1] !== 1'b0
-            || !((value[3:2] == BUFFER_FULL && value[5:4] == BUFFER_DRAINING)
-                 || (value[3:2] == BUFFER_DRAINING && value[5:4] == BUFFER_FULL))) begin
-            fail($sformatf("STATUS reads %h %s, expected busy with one buffer full and one draining", value, when));
+            || !((value[3:2] == other_state && value[5:4] == BUFFER_DRAINING)
+                 || (value[3:2] == BUFFER_DRAINING && value[5:4] == other_state))) begin
+            fail($sformatf("STATUS reads %h %s, expected busy with one buffer draining and the other in state %0d", value,
+                           when, other_state));
+        end
+    endtask
+
+    task automatic wait_edges_quiet();
+        int quiet;
+        int last_sent;
+        quiet     = 0;
+        last_sent = edges_sent;
+        while (quiet < 200) begin
+            @(posedge clk);
+            quiet     = edges_sent != last_sent ? 0 : quiet + 1;
+            last_sent = edges_sent;
         end
     endtask
 
@@ -1181,8 +1195,6 @@ module render_engine_tb;
     task automatic test_table_commit();
         int angle;
         int remaining;
-        int quiet;
-        int last_sent;
         load_case("normal");
 
         // idle commits apply: a row of noise, then the case's row, which every tile then checks
@@ -1197,26 +1209,30 @@ module render_engine_tb;
         end
         clear_counters();
 
-        // staged while edges of that angle render, refused while edges wait behind two held buffers
-        step = "commit with edges held";
-        angle = int'(edge_records[tile_start[2]][85:80]);
+        // applied in the middle of a tile once its edges so far have been written
+        step = "commit within a tile";
+        angle = int'(edge_records[tile_start[1] + 2][85:80]);
         stream_settings(0, 1, 100, 0);
         tile_ready_hold = 1'b1;
         start_tiles(0, 2);
+        edge_limit = tile_start[1] + 2;
+        stage_row(angle, 1'b0);
+        wait_edges_quiet();
+        check_buffers_held(BUFFER_RENDERING, "in the middle of a tile");
+        commit_row(angle, DONE);
+
+        // staged while edges of that angle render, refused while edges wait behind two held buffers
+        step = "commit with edges held";
+        angle = int'(edge_records[tile_start[2]][85:80]);
+        edge_limit = tile_start[3];
         stage_row(angle, 1'b1);
-        quiet     = 0;
-        last_sent = edges_sent;
-        while (quiet < 200) begin
-            @(posedge clk);
-            quiet     = edges_sent != last_sent ? 0 : quiet + 1;
-            last_sent = edges_sent;
-        end
+        wait_edges_quiet();
         if (edge_next <= tile_start[2]) begin
             fail($sformatf("no record of the third tile was taken while two tiles were held (%0d taken)", edge_next));
         end
-        check_buffers_held("with edges waiting");
+        check_buffers_held(BUFFER_FULL, "with edges waiting");
         commit_row(angle, REFUSED);
-        check_buffers_held("after a refused commit");
+        check_buffers_held(BUFFER_FULL, "after a refused commit");
         tile_ready_hold = 1'b0;
         wait_tiles(0);
         settle();
@@ -1390,21 +1406,21 @@ module render_engine_tb;
         end
     endtask
 
-    // a request in the first cycle after the release reaches the node while its domain is still in reset
+    // a request offered in the first cycle after the release reaches the node while its domain is still in
+    // reset, and words for other nodes follow in every cycle
     task automatic ring_reset_release_with_access();
         logic [47:0] request;
         logic [47:0] word;
         bit          lost;
         bit          at_once;
-        @(posedge ring_clk);
-        request              = request_word(OP_READ, REG_TABLE_STAGE + 8'(random_range(STREAM_TEST, 0, 15)),
-                                            next_random(STREAM_TEST));
-        ring_request_word    = request;
-        ring_request_pending = 1'b1;
-        ring_burst_left      = 8;
-        ring_accesses++;
-        #(2.0 * SKEW_NS + (RING_PERIOD_NS - 5.0 * SKEW_NS) * real'(random_range(STREAM_TEST, 0, 1000)) / 1000.0);
+        ring_phase_delay();
         ring_reset_release();
+        request         = request_word(OP_READ, REG_TABLE_STAGE + 8'(random_range(STREAM_TEST, 0, 15)),
+                                       next_random(STREAM_TEST));
+        ring_in_valid   = 1'b1;
+        ring_in_data    = request;
+        ring_burst_left = 8;
+        ring_accesses++;
         ring_wait_response(request, word, lost, at_once);
         if (!lost) begin
             fail("a request taken at the first edge after the ring reset's release was answered");
