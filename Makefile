@@ -16,6 +16,7 @@ CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 NETLIST     := $(BUILD)/synth/$(DESIGN).v
 FLOOR_DEF   := $(BUILD)/floorplan/$(DESIGN).def
 PLACE_DEF   := $(BUILD)/place/$(DESIGN).def
+CTS_DEF     := $(BUILD)/cts/$(DESIGN).def
 PICTURE     := doc/layout.png
 
 # the layout flow
@@ -28,6 +29,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOOR_FILES := flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/check_grid.tcl \
 	flow/taps.tcl flow/pdn.tcl
 PLACE_FILES := flow/config.mk flow/scan_stitch.tcl flow/place_timing.tcl
+CTS_FILES   := flow/config.mk flow/clock_prepare.tcl flow/clock_finish.tcl $(CONSTRAINTS)
 
 # A stage runs again when the content of its inputs changes: its stamp file is rewritten only then.
 define stamp
@@ -39,7 +41,7 @@ endef
 # seconds of each stage
 TIMED = /usr/bin/time -f "$(1) %e s" -a -o $(BUILD)/times.txt
 
-.PHONY: all synth floorplan place picture early check_floorplan check_floorplan_bad FORCE
+.PHONY: all synth floorplan place cts clocks picture early check_floorplan check_floorplan_bad FORCE
 all: synth floorplan place picture check_floorplan
 
 # synthesis
@@ -85,6 +87,28 @@ $(PLACE_DEF): $(BUILD)/stamps/place $(FLOOR_DEF)
 	cp $(ORFS_RESULTS)/3_place.odb $(@D)/$(DESIGN).odb
 	cp $(ORFS_WORK)/reports/asap7/$(DESIGN)/base/place_timing.txt $(@D)/timing.txt
 	ODB_FILE=$(@D)/$(DESIGN).odb DEF_FILE=$@ $(PNR_EXE) -exit $(FLOW_HOME)/scripts/write_def.tcl > $(@D)/write_def.log 2>&1
+
+# clock tree, with timing repaired after the constraints are read again on the built tree
+cts: $(CTS_DEF)
+
+$(BUILD)/stamps/cts: FORCE
+	$(call stamp,$(PLACE_DEF) $(CTS_FILES) tools/tools.mk,$(THREADS))
+
+$(CTS_DEF): $(BUILD)/stamps/cts $(PLACE_DEF)
+	rm -f $(ORFS_RESULTS)/4_*
+	mkdir -p $(@D)
+	$(call TIMED,cts) $(ORFS) cts
+	cp $(ORFS_RESULTS)/4_cts.odb $(@D)/$(DESIGN).odb
+	ODB_FILE=$(@D)/$(DESIGN).odb DEF_FILE=$@ $(PNR_EXE) -exit $(FLOW_HOME)/scripts/write_def.tcl > $(@D)/write_def.log 2>&1
+
+# insertion delay, skew, macro advance and port registers of the built tree
+clocks: $(CTS_DEF) scripts/clock_report.tcl
+	CLOCK_DB=$(BUILD)/cts/$(DESIGN).odb CLOCK_SDC=constraints/func.sdc REPORT=$(BUILD)/cts/clocks.txt \
+	SLOW_LIBS="$$($(ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')" \
+	FAST_LIBS="$$($(ORFS) print-FAST_LIB_FILES | sed -n 's/^FAST_LIB_FILES: //p')" \
+	RC_TCL=$(PLATFORM_DIR)/setRC.tcl $(PNR_EXE) -exit scripts/clock_report.tcl > $(BUILD)/cts/clocks.log 2>&1 \
+		|| { tail -20 $(BUILD)/cts/clocks.log; exit 1; }
+	@cat $(BUILD)/cts/clocks.txt
 
 # picture of the placed block
 picture: $(PICTURE)

@@ -16,6 +16,12 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export GDS_ALLOW_EMPTY = fake.*
 
+# Setup is repaired at the slow corner and hold at the fast one. The memories have a typical view
+# only, which both corners read.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # The platform sets this list after the design, so it needs override. DFFHQx4 has no scan twin.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL*
 
@@ -32,3 +38,14 @@ export POST_PDN_TCL        = $(FLOW_DIR)/check_grid.tcl
 export PLACE_DENSITY                 = 0.68
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/place_timing.tcl
+
+# clock tree
+# The constraints are read again once the tree stands, so that port delays count from its mean arrival.
+# A skew limit of 0 asks for no skew on purpose and has repair keep the tree.
+export CTS_SDC_FILE           = $(PROJECT_DIR)/constraints/func.sdc
+export PRE_CTS_TCL            = $(FLOW_DIR)/clock_prepare.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/clock_finish.tcl
+export CTS_ARGS               = -repair_clock_nets -max_skew 0
+export SKIP_CTS_REPAIR_TIMING = 1
+# Hold is repaired 10 ps past zero, for the difference between estimated and extracted wires.
+export HOLD_SLACK_MARGIN      = 10
