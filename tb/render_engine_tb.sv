@@ -160,7 +160,6 @@ module render_engine_tb;
     int    idle_ready_edges;
 
     // ring master and monitor
-    int          ring_cycle_count;
     bit          ring_request_pending;
     logic [47:0] ring_request_word;
     bit          ring_second_pending;
@@ -673,7 +672,6 @@ module render_engine_tb;
     task automatic ring_sample();
         bit out_allowed;
         bit slot_taken;
-        ring_cycle_count++;
         if (ring_reset_events != ring_reset_handled) begin
             ring_reset_handled = ring_reset_events;
             ring_release_count = 0;
@@ -1812,7 +1810,6 @@ module render_engine_tb;
         pairs_checked        = 0;
         edges_sent           = 0;
         idle_ready_edges     = 0;
-        ring_cycle_count     = 0;
         ring_request_pending = 1'b0;
         ring_request_word    = '0;
         ring_second_pending  = 1'b0;
