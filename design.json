@@ -62,8 +62,20 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=normal"
-    ]
+      "+test=normal +seed=1",
+      "+test=back_to_back +seed=2",
+      "+test=overlap +seed=3",
+      "+test=empty_tile +seed=4",
+      "+test=clamp +seed=5",
+      "+test=table_commit +seed=6",
+      "+test=wake +seed=7",
+      "+test=core_reset +seed=8",
+      "+test=ring_reset +seed=9",
+      "+test=ring +seed=10",
+      "+test=backpressure +seed=11",
+      "+test=workload +seed=12"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/render_model.py",
