@@ -140,6 +140,8 @@ ci: ci_function ci_flow ci_checks
 ci_function:
 	$(PYTHON) -m unittest
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out $(CI_OUT)/function -j $(THREADS)
+	$(FOUR_STATE)
+	$(FOUR_STATE) --patch tests/cases/four_state_bad/lost_valid_reset.patch
 
 ci_flow: place check_floorplan check_floorplan_bad check_vt check_vt_bad
 	signoff run signoff/$(DESIGN).toml --early $(PLACE_DEF) --out $(CI_OUT)/early -j $(THREADS)
