@@ -34,3 +34,12 @@ ps. Each row names its record.
      - n/a
      - 12,865
      - trial_synthesis.rst
+   * - first placement, 12 lanes
+     - placement
+     - +13.4 (after repair; -43.4 before)
+     - 0 (-442 before)
+     - n/a
+     - n/a
+     - n/a
+     - 14,044
+     - first_placement.rst
