@@ -16,6 +16,28 @@ class Unreadable(Exception):
     pass
 
 
+def cell_instances(netlist_path):
+    # cells with pin connections, so that taps and fill are left out
+    instances = {}
+    pattern = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(\s*\.", re.MULTILINE)
+    for match in pattern.finditer(Path(netlist_path).read_text()):
+        instances[match[2].lstrip("\\")] = match[1]
+    if not instances:
+        raise Unreadable(f"{netlist_path}: no cells")
+    return instances
+
+
+def same_cells(first_path, second_path):
+    first = cell_instances(first_path)
+    second = cell_instances(second_path)
+    differ = sorted(name for name in first.keys() | second.keys() if first.get(name) != second.get(name))
+    if differ:
+        examples = ", ".join(f"{name} ({first.get(name, 'none')} against {second.get(name, 'none')})"
+                             for name in differ[:3])
+        raise Unreadable(f"{first_path} and {second_path} differ in {len(differ)} cells, such as {examples}")
+    print(f"{len(first)} cells alike")
+
+
 def bench_windows(log_path):
     lines = [line.strip() for line in Path(log_path).read_text(errors="replace").splitlines() if line.strip()]
     # the simulator may add its own warnings behind the bench's last line
@@ -132,6 +154,8 @@ def judge(arguments):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     commands = parser.add_subparsers(dest="command", required=True)
+    compare = commands.add_parser("cells", help="check that two netlists hold the same cells")
+    compare.add_argument("netlists", nargs=2)
     windows = commands.add_parser("windows", help="check a workload run and print its windows in ps")
     windows.add_argument("log")
     checks = commands.add_parser("judge", help="check each window's activity and power, and their ratio")
@@ -146,6 +170,9 @@ def main():
     arguments = parser.parse_args()
 
     try:
+        if arguments.command == "cells":
+            same_cells(*arguments.netlists)
+            return 0
         if arguments.command == "windows":
             print(" ".join(str(time) for time in bench_windows(arguments.log)))
             return 0
