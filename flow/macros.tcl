@@ -51,8 +51,18 @@ foreach bank [instances_of fakeregfile_128x64 16] {
 }
 lassign [master_size fakeregfile_128x64] bank_width bank_height
 set channel 10.3
-set pair_pitch [expr {2.0 * $bank_width + $channel}]
-set row_x [expr {$core_x1 - 4.0 * $pair_pitch}]
+
+# The router reaches the banks' edge pins without touching their supply bars only at some offsets
+# from the M3 and M5 tracks. Every pair repeats the offset of a pair that routed clean: pairs
+# stand a whole number of 0.144 um (the common pitch of the M3, M4 and M5 tracks) apart, and the row
+# starts 0.028 um past that grid.
+set track_step  144
+set track_phase 28
+set step_count [expr {int(ceil(round((2.0 * $bank_width + $channel) * $dbu) / double($track_step)))}]
+set pair_pitch [expr {$step_count * $track_step / double($dbu)}]
+set channel    [expr {$pair_pitch - 2.0 * $bank_width}]
+set row_start  [expr {round(($core_x1 - 4.0 * $pair_pitch) * $dbu) - $track_phase}]
+set row_x      [expr {(($row_start / $track_step) * $track_step + $track_phase) / double($dbu)}]
 
 foreach row_y [list [expr {$core_y1 - $bank_height}] $core_y0] row [list $north $south] {
     set row_banks [lmap entry [lsort -integer -index 0 $row] { lindex $entry 1 }]
@@ -65,4 +75,31 @@ foreach row_y [list [expr {$core_y1 - $bank_height}] $core_y0] row [list $north 
         place_macro -macro_name [lindex $row_banks [expr {2 * $pair + 1}]] \
             -location [list [expr {$x + $bank_width + $channel}] $row_y] -orientation R0
     }
+}
+
+# channels and the rows in front of them
+# The placer would fill the channels with logic and leave no room for the banks' pins, so it may take
+# only a share of each, and of a strip along each bank row where the channels' nets turn. Tie cells of
+# the write masks still fit.
+set channel_density 30
+set strip_density   60
+set strip_depth     6.0
+
+proc partial_blockage {x0 y0 x1 y1 density} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+    $blockage setSoft
+    $blockage setMaxDensity $density
+}
+
+set row_width [expr {4 * $pair_pitch}]
+set strip_rows [list [expr {$core_y1 - $bank_height - $strip_depth}] [expr {$core_y0 + $bank_height}]]
+foreach row_y [list [expr {$core_y1 - $bank_height}] $core_y0] strip_y $strip_rows {
+    for {set pair 0} {$pair < 4} {incr pair} {
+        set x [expr {$row_x + $pair * $pair_pitch + $bank_width}]
+        partial_blockage $x $row_y [expr {$x + $channel}] [expr {$row_y + $bank_height}] $channel_density
+    }
+    partial_blockage $row_x $strip_y [expr {$row_x + $row_width}] [expr {$strip_y + $strip_depth}] $strip_density
 }
