@@ -17,6 +17,9 @@ NETLIST     := $(BUILD)/synth/$(DESIGN).v
 FLOOR_DEF   := $(BUILD)/floorplan/$(DESIGN).def
 PLACE_DEF   := $(BUILD)/place/$(DESIGN).def
 CTS_DEF     := $(BUILD)/cts/$(DESIGN).def
+GRT_DEF     := $(BUILD)/grt/$(DESIGN).def
+ROUTE_DEF   := $(BUILD)/route/$(DESIGN).def
+FINAL_DEF   := $(BUILD)/final/$(DESIGN).def
 PICTURE     := doc/layout.png
 
 # the layout flow
@@ -26,10 +29,17 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) FLOW_HOME=$(FLOW_HOME) \
 	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) \
 	-o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
-FLOOR_FILES := flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/check_grid.tcl \
+FLOOR_FILES := flow/config.mk flow/write_def.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/check_grid.tcl \
 	flow/taps.tcl flow/pdn.tcl
-PLACE_FILES := flow/config.mk flow/scan_stitch.tcl flow/place_timing.tcl
-CTS_FILES   := flow/config.mk flow/clock_prepare.tcl flow/clock_finish.tcl $(CONSTRAINTS)
+PLACE_FILES := flow/config.mk flow/write_def.tcl flow/scan_stitch.tcl flow/place_timing.tcl
+CTS_FILES   := flow/config.mk flow/write_def.tcl flow/clock_prepare.tcl flow/clock_finish.tcl $(CONSTRAINTS)
+GRT_FILES   := flow/config.mk flow/write_def.tcl flow/route_prepare.tcl
+ROUTE_FILES := flow/config.mk flow/write_def.tcl
+FINAL_FILES := flow/config.mk flow/write_def.tcl flow/final_prepare.tcl flow/final_timing.tcl $(CONSTRAINTS)
+
+# the flow's Liberty files of each corner, for sessions of our own
+CORNER_LIBS = SLOW_LIBS="$$($(ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')" \
+	FAST_LIBS="$$($(ORFS) print-FAST_LIB_FILES | sed -n 's/^FAST_LIB_FILES: //p')"
 
 # A stage runs again when the content of its inputs changes: its stamp file is rewritten only then.
 define stamp
@@ -41,8 +51,8 @@ endef
 # seconds of each stage
 TIMED = /usr/bin/time -f "$(1) %e s" -a -o $(BUILD)/times.txt
 
-.PHONY: all synth floorplan place cts clocks picture early check_floorplan check_floorplan_bad FORCE
-all: synth floorplan place picture check_floorplan
+.PHONY: all synth floorplan place cts clocks grt route final picture early check_floorplan check_floorplan_bad FORCE
+all: synth floorplan place cts route final picture check_floorplan
 
 # synthesis
 synth: $(NETLIST)
@@ -62,7 +72,7 @@ $(NETLIST): $(BUILD)/stamps/synth
 # floorplan: outline, macros, pins, scan flops, taps and power grid
 floorplan: $(FLOOR_DEF)
 
-$(BUILD)/stamps/floorplan: FORCE
+$(BUILD)/stamps/floorplan: $(NETLIST) FORCE
 	$(call stamp,$(NETLIST) $(CONSTRAINTS) $(FLOOR_FILES) tools/tools.mk,$(THREADS))
 
 $(FLOOR_DEF): $(BUILD)/stamps/floorplan
@@ -72,12 +82,12 @@ $(FLOOR_DEF): $(BUILD)/stamps/floorplan
 	cp constraints/func.sdc $(ORFS_RESULTS)/1_2_yosys.sdc
 	$(call TIMED,floorplan) $(ORFS) floorplan
 	cp $(ORFS_RESULTS)/2_floorplan.odb $(@D)/$(DESIGN).odb
-	ODB_FILE=$(@D)/$(DESIGN).odb DEF_FILE=$@ $(PNR_EXE) -exit $(FLOW_HOME)/scripts/write_def.tcl > $(@D)/write_def.log 2>&1
+	ODB_FILE=$(@D)/$(DESIGN).odb DEF_FILE=$@ $(PNR_EXE) -exit flow/write_def.tcl > $(@D)/write_def.log 2>&1
 
 # placement, with scan stitching after the first global placement
 place: $(PLACE_DEF)
 
-$(BUILD)/stamps/place: FORCE
+$(BUILD)/stamps/place: $(FLOOR_DEF) FORCE
 	$(call stamp,$(FLOOR_DEF) $(PLACE_FILES) tools/tools.mk,$(THREADS))
 
 $(PLACE_DEF): $(BUILD)/stamps/place $(FLOOR_DEF)
@@ -86,12 +96,12 @@ $(PLACE_DEF): $(BUILD)/stamps/place $(FLOOR_DEF)
 	$(call TIMED,place) $(ORFS) place
 	cp $(ORFS_RESULTS)/3_place.odb $(@D)/$(DESIGN).odb
 	cp $(ORFS_WORK)/reports/asap7/$(DESIGN)/base/place_timing.txt $(@D)/timing.txt
-	ODB_FILE=$(@D)/$(DESIGN).odb DEF_FILE=$@ $(PNR_EXE) -exit $(FLOW_HOME)/scripts/write_def.tcl > $(@D)/write_def.log 2>&1
+	ODB_FILE=$(@D)/$(DESIGN).odb DEF_FILE=$@ $(PNR_EXE) -exit flow/write_def.tcl > $(@D)/write_def.log 2>&1
 
 # clock tree, with timing repaired after the constraints are read again on the built tree
 cts: $(CTS_DEF)
 
-$(BUILD)/stamps/cts: FORCE
+$(BUILD)/stamps/cts: $(PLACE_DEF) FORCE
 	$(call stamp,$(PLACE_DEF) $(CTS_FILES) tools/tools.mk,$(THREADS))
 
 $(CTS_DEF): $(BUILD)/stamps/cts $(PLACE_DEF)
@@ -99,22 +109,70 @@ $(CTS_DEF): $(BUILD)/stamps/cts $(PLACE_DEF)
 	mkdir -p $(@D)
 	$(call TIMED,cts) $(ORFS) cts
 	cp $(ORFS_RESULTS)/4_cts.odb $(@D)/$(DESIGN).odb
-	ODB_FILE=$(@D)/$(DESIGN).odb DEF_FILE=$@ $(PNR_EXE) -exit $(FLOW_HOME)/scripts/write_def.tcl > $(@D)/write_def.log 2>&1
+	ODB_FILE=$(@D)/$(DESIGN).odb DEF_FILE=$@ $(PNR_EXE) -exit flow/write_def.tcl > $(@D)/write_def.log 2>&1
+
+# global route with antenna repair and timing repair on its wires
+grt: $(GRT_DEF)
+
+$(BUILD)/stamps/grt: $(CTS_DEF) FORCE
+	$(call stamp,$(CTS_DEF) $(GRT_FILES) tools/tools.mk,$(THREADS))
+
+$(GRT_DEF): $(BUILD)/stamps/grt $(CTS_DEF)
+	rm -f $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/6_*
+	mkdir -p $(@D)
+	$(call TIMED,grt) $(ORFS) grt
+	cp $(ORFS_RESULTS)/5_1_grt.odb $(@D)/$(DESIGN).odb
+	cp $(ORFS_WORK)/reports/asap7/$(DESIGN)/base/congestion.rpt $(@D)/congestion.rpt
+	ODB_FILE=$(@D)/$(DESIGN).odb DEF_FILE=$@ $(PNR_EXE) -exit flow/write_def.tcl > $(@D)/write_def.log 2>&1
+
+# detailed route and fill cells
+route: $(ROUTE_DEF)
+
+$(BUILD)/stamps/route: $(GRT_DEF) FORCE
+	$(call stamp,$(GRT_DEF) $(ROUTE_FILES) tools/tools.mk,$(THREADS))
+
+$(ROUTE_DEF): $(BUILD)/stamps/route $(GRT_DEF)
+	rm -f $(ORFS_RESULTS)/5_2_* $(ORFS_RESULTS)/5_3_* $(ORFS_RESULTS)/5_route.* $(ORFS_RESULTS)/6_*
+	mkdir -p $(@D)
+	$(call TIMED,route) $(ORFS) route
+	cp $(ORFS_RESULTS)/5_route.odb $(@D)/$(DESIGN).odb
+	cp $(ORFS_WORK)/reports/asap7/$(DESIGN)/base/5_route_drc.rpt $(@D)/drc.rpt
+	ODB_FILE=$(@D)/$(DESIGN).odb DEF_FILE=$@ $(PNR_EXE) -exit flow/write_def.tcl > $(@D)/write_def.log 2>&1
+
+# final database, timing on extracted wires, netlist, DEF and GDS
+final: $(FINAL_DEF)
+
+$(BUILD)/stamps/final: $(ROUTE_DEF) FORCE
+	$(call stamp,$(ROUTE_DEF) $(FINAL_FILES) tools/tools.mk,$(THREADS))
+
+$(FINAL_DEF): $(BUILD)/stamps/final $(ROUTE_DEF)
+	rm -f $(ORFS_RESULTS)/6_*
+	mkdir -p $(@D)
+	$(call TIMED,final) $(ORFS) finish
+	cp $(ORFS_RESULTS)/6_final.odb $(@D)/$(DESIGN).odb
+	cp $(ORFS_RESULTS)/6_final.v $(@D)/$(DESIGN).v
+	cp $(ORFS_RESULTS)/6_final.gds $(@D)/$(DESIGN).gds
+	cp $(ORFS_RESULTS)/6_final.spef $(@D)/$(DESIGN).spef
+	cp $(BUILD)/route/drc.rpt $(@D)/drc.rpt
+	for mode in func shift; do \
+		FINAL_DB=$(@D)/$(DESIGN).odb FINAL_SPEF=$(@D)/$(DESIGN).spef MODE_SDC=constraints/$$mode.sdc \
+		REPORT=$(@D)/timing_$$mode.txt $(CORNER_LIBS) $(PNR_EXE) -exit flow/final_timing.tcl \
+			> $(@D)/timing_$$mode.log 2>&1 || { tail -20 $(@D)/timing_$$mode.log; exit 1; }; \
+	done
+	ODB_FILE=$(@D)/$(DESIGN).odb DEF_FILE=$@ $(PNR_EXE) -exit flow/write_def.tcl > $(@D)/write_def.log 2>&1
 
 # insertion delay, skew, macro advance and port registers of the built tree
 clocks: $(CTS_DEF) scripts/clock_report.tcl
-	CLOCK_DB=$(BUILD)/cts/$(DESIGN).odb CLOCK_SDC=constraints/func.sdc REPORT=$(BUILD)/cts/clocks.txt \
-	SLOW_LIBS="$$($(ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')" \
-	FAST_LIBS="$$($(ORFS) print-FAST_LIB_FILES | sed -n 's/^FAST_LIB_FILES: //p')" \
+	CLOCK_DB=$(BUILD)/cts/$(DESIGN).odb CLOCK_SDC=constraints/func.sdc REPORT=$(BUILD)/cts/clocks.txt $(CORNER_LIBS) \
 	RC_TCL=$(PLATFORM_DIR)/setRC.tcl $(PNR_EXE) -exit scripts/clock_report.tcl > $(BUILD)/cts/clocks.log 2>&1 \
 		|| { tail -20 $(BUILD)/cts/clocks.log; exit 1; }
 	@cat $(BUILD)/cts/clocks.txt
 
-# picture of the placed block
+# picture of the routed block
 picture: $(PICTURE)
 
-$(PICTURE): $(PLACE_DEF) flow/picture.tcl
-	DEF_FILE=$(PLACE_DEF) PICTURE=$(BUILD)/layout.png PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
+$(PICTURE): $(FINAL_DEF) flow/picture.tcl
+	DEF_FILE=$(FINAL_DEF) PICTURE=$(BUILD)/layout.png PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
 		openroad -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
 	convert $(BUILD)/layout.png -colors 16 -strip $@
 

@@ -49,3 +49,12 @@ export CTS_ARGS               = -repair_clock_nets -max_skew 0
 export SKIP_CTS_REPAIR_TIMING = 1
 # Hold is repaired 10 ps past zero, for the difference between estimated and extracted wires.
 export HOLD_SLACK_MARGIN      = 10
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_prepare.tcl
+
+# detailed route
+export DETAILED_ROUTE_ARGS = -droute_end_iter 64 -verbose 1 -spread_off_track
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_prepare.tcl

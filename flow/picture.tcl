@@ -7,14 +7,13 @@ foreach macro {fakeram_256x128 fakeregfile_128x64} {
 }
 read_def $::env(DEF_FILE)
 
-# cells, macros and pins, without the power grid
+# cells, macros, pins and signal wires, without the power grid
 set view {
     gui::fit
     gui::set_display_controls "*" visible false
     gui::set_display_controls "Layers/*" visible true
     gui::set_display_controls "Instances/*" visible true
     gui::set_display_controls "Shape Types/*" visible true
-    gui::set_display_controls "Shape Types/Routing/*" visible false
     gui::set_display_controls "Nets/*" visible true
     gui::set_display_controls "Nets/Power" visible false
     gui::set_display_controls "Nets/Ground" visible false
