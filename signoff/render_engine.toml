@@ -33,6 +33,42 @@ mode = "func"
 workload = "test=workload"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
+macro_mw.fakeregfile_128x64 = 1.5
+macro_mw.fakeram_256x128 = 2.5
+# bumps on a 40 um lattice for each rail, VDD 20 um from the core's lower left corner and VSS at it,
+# each fed at the crossings of its net's M8 and M9 straps under a 20 um square (scripts/feed_points.py)
+sources.VDD = [
+    ["M9", 18.160, 18.160], ["M9", 18.160, 28.960], ["M9", 18.160, 61.360], ["M9", 18.160, 72.160],
+    ["M9", 18.160, 93.760], ["M9", 18.160, 104.560], ["M9", 28.960, 18.160], ["M9", 28.960, 28.960],
+    ["M9", 28.960, 61.360], ["M9", 28.960, 72.160], ["M9", 28.960, 93.760], ["M9", 28.960, 104.560],
+    ["M9", 61.360, 18.160], ["M9", 61.360, 28.960], ["M9", 61.360, 61.360], ["M9", 61.360, 72.160],
+    ["M9", 61.360, 93.760], ["M9", 61.360, 104.560], ["M9", 72.160, 18.160], ["M9", 72.160, 28.960],
+    ["M9", 72.160, 61.360], ["M9", 72.160, 72.160], ["M9", 72.160, 93.760], ["M9", 72.160, 104.560],
+    ["M9", 93.760, 18.160], ["M9", 93.760, 28.960], ["M9", 93.760, 61.360], ["M9", 93.760, 72.160],
+    ["M9", 93.760, 93.760], ["M9", 93.760, 104.560], ["M9", 104.560, 18.160], ["M9", 104.560, 28.960],
+    ["M9", 104.560, 61.360], ["M9", 104.560, 72.160], ["M9", 104.560, 93.760], ["M9", 104.560, 104.560],
+    ["M9", 136.960, 18.160], ["M9", 136.960, 28.960], ["M9", 136.960, 61.360], ["M9", 136.960, 72.160],
+    ["M9", 136.960, 93.760], ["M9", 136.960, 104.560], ["M9", 147.760, 18.160], ["M9", 147.760, 28.960],
+    ["M9", 147.760, 61.360], ["M9", 147.760, 72.160], ["M9", 147.760, 93.760], ["M9", 147.760, 104.560],
+    ["M9", 180.160, 18.160], ["M9", 180.160, 28.960], ["M9", 180.160, 61.360], ["M9", 180.160, 72.160],
+    ["M9", 180.160, 93.760], ["M9", 180.160, 104.560],
+]
+sources.VSS = [
+    ["M9", 4.160, 4.160], ["M9", 4.160, 36.560], ["M9", 4.160, 47.360], ["M9", 4.160, 79.760],
+    ["M9", 4.160, 90.560], ["M9", 4.160, 112.160], ["M9", 36.560, 4.160], ["M9", 36.560, 36.560],
+    ["M9", 36.560, 47.360], ["M9", 36.560, 79.760], ["M9", 36.560, 90.560], ["M9", 36.560, 112.160],
+    ["M9", 47.360, 4.160], ["M9", 47.360, 36.560], ["M9", 47.360, 47.360], ["M9", 47.360, 79.760],
+    ["M9", 47.360, 90.560], ["M9", 47.360, 112.160], ["M9", 79.760, 4.160], ["M9", 79.760, 36.560],
+    ["M9", 79.760, 47.360], ["M9", 79.760, 79.760], ["M9", 79.760, 90.560], ["M9", 79.760, 112.160],
+    ["M9", 90.560, 4.160], ["M9", 90.560, 36.560], ["M9", 90.560, 47.360], ["M9", 90.560, 79.760],
+    ["M9", 90.560, 90.560], ["M9", 90.560, 112.160], ["M9", 112.160, 4.160], ["M9", 112.160, 36.560],
+    ["M9", 112.160, 47.360], ["M9", 112.160, 79.760], ["M9", 112.160, 90.560], ["M9", 112.160, 112.160],
+    ["M9", 122.960, 4.160], ["M9", 122.960, 36.560], ["M9", 122.960, 47.360], ["M9", 122.960, 79.760],
+    ["M9", 122.960, 90.560], ["M9", 122.960, 112.160], ["M9", 155.360, 4.160], ["M9", 155.360, 36.560],
+    ["M9", 155.360, 47.360], ["M9", 155.360, 79.760], ["M9", 155.360, 90.560], ["M9", 155.360, 112.160],
+    ["M9", 166.160, 4.160], ["M9", 166.160, 36.560], ["M9", 166.160, 47.360], ["M9", 166.160, 79.760],
+    ["M9", 166.160, 90.560], ["M9", 166.160, 112.160],
+]
 
 [[crossing]]
 scheme = "reset"
