@@ -189,10 +189,24 @@ check_floorplan_bad:
 	! $(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan_bad/render_engine.def \
 		--netlist tests/cases/floorplan_bad/render_engine.v --chains --flow-layer M9
 
+# router and timing reports of the final stage, and a bad case that must fail on every kind of item in it
+ROUTE_BAD_ITEMS := routing:rules/Short/M4 slack:setup/func/slow routing:opens sdc:shift/unmatched
+
+check_route: $(FINAL_DEF)
+	$(PYTHON) scripts/check_route.py --dir $(BUILD)/final
+
+check_route_bad:
+	@mkdir -p $(BUILD)
+	! $(PYTHON) scripts/check_route.py --dir tests/cases/route_bad > $(BUILD)/check_route_bad.txt
+	@for item in $(ROUTE_BAD_ITEMS); do \
+		grep -q "^FAIL  $(DESIGN):$$item " $(BUILD)/check_route_bad.txt \
+			|| { echo "check_route_bad: $$item was not found"; exit 1; }; \
+	done
+
 # continuous integration: function checks, the flow at full size and the project's own checks, each seen to fail on a bad case
 CI_OUT := build/ci
 
-.PHONY: ci ci_function ci_flow ci_checks
+.PHONY: ci ci_function ci_flow ci_checks check_route check_route_bad
 ci: ci_function ci_flow ci_checks
 
 ci_function:
@@ -201,14 +215,15 @@ ci_function:
 	$(FOUR_STATE)
 	$(FOUR_STATE) --patch tests/cases/four_state_bad/lost_valid_reset.patch
 
-ci_flow: place check_floorplan check_floorplan_bad check_vt check_vt_bad
+ci_flow: final check_floorplan check_floorplan_bad check_vt check_vt_bad check_route check_route_bad
 	signoff run signoff/$(DESIGN).toml --early $(PLACE_DEF) --out $(CI_OUT)/early -j $(THREADS)
+	cat $(BUILD)/times.txt
 
-ci_checks: place
-	$(EQUIV_CHECK) $(NETLIST) $(BUILD)/synth/stages
+ci_checks: final
+	$(EQUIV_CHECK) --scan $(BUILD)/final/$(DESIGN).v $(BUILD)/synth/stages
 	$(EQUIV_CHECK) --bad tests/cases/eqcheck_bad/change_gate.py $(NETLIST) $(BUILD)/synth/stages
-	$(SCAN_SHIFT) --db $(BUILD)/place/$(DESIGN).odb
-	$(SCAN_SHIFT) --db $(BUILD)/place/$(DESIGN).odb --broken cut
+	$(SCAN_SHIFT) --db $(BUILD)/final/$(DESIGN).odb
+	$(SCAN_SHIFT) --db $(BUILD)/final/$(DESIGN).odb --broken cut
 
 # threshold mix of the placed block, and a case over the limit that must fail
 check_vt: $(PLACE_DEF)
