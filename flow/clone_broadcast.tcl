@@ -224,7 +224,7 @@ apply {{} {
             continue
         }
 
-        # loads behind the register's buffers and inverters; scan inputs stay on the register
+        # loads behind the register's buffers and inverters, scan inputs aside
         set tree {}
         set leaves {}
         set inverter_master NULL
@@ -248,7 +248,7 @@ apply {{} {
             continue
         }
 
-        # placed timing; a register without timed paths is left alone
+        # placed timing
         set late 0
         if {[catch {find_timing_paths -from [sta::find_pin "[$inst getName]/CLK"] -group_path_count 1} paths]} {
             set paths {}
@@ -410,7 +410,7 @@ apply {{} {
         }
     }
 
-    # Cells made in odb get no supply pins of their own, unlike those of the repairs.
+    # Cells made in odb get no supply connections, unlike those that the repairs add.
     if {$copied} {
         global_connect
     }
