@@ -23,19 +23,19 @@ module accumulator #(
     input  logic                    s8_buffer,
     input  logic [4:0]              s8_row,
     input  logic [COLUMN_BITS-1:0]  s8_column,
-    input  logic [15:0]             s8_height [LANES],
+    input  logic [LANES-1:0][15:0]      s8_height,
 
     // bank read
-    output logic                    read_valid [GROUPS],
-    output logic [3:0]              read_bank [GROUPS],
-    output logic [6:0]              read_address [GROUPS],
-    input  logic [63:0]             bank_read_data [16],
+    output logic [GROUPS-1:0]                   read_valid,
+    output logic [GROUPS-1:0][3:0]              read_bank,
+    output logic [GROUPS-1:0][6:0]              read_address,
+    input  logic [15:0][63:0]           bank_read_data,
 
     // bank write
-    output logic                    write_valid [GROUPS],
-    output logic [3:0]              write_bank [GROUPS],
-    output logic [6:0]              write_address [GROUPS],
-    output logic [63:0]             write_data [GROUPS],
+    output logic [GROUPS-1:0]                   write_valid,
+    output logic [GROUPS-1:0][3:0]              write_bank,
+    output logic [GROUPS-1:0][6:0]              write_address,
+    output logic [GROUPS-1:0][63:0]             write_data,
 
     output logic                    tile_written,
     output logic                    tile_written_buffer,
@@ -77,10 +77,10 @@ module accumulator #(
     logic                    s9_marker;
     logic                    s9_tile_end;
     logic [TAG_BITS-1:0]     s9_tag;
-    logic [15:0]             s9_height [LANES];
+    logic [LANES-1:0][15:0]  s9_height;
     logic [GROUPS-1:0][63:0] s9_read_word;
     logic [3:0]              forward_select;
-    logic [3:0]              s9_select [GROUPS][4][4];
+    logic [GROUPS-1:0][3:0][3:0][3:0] s9_select;
     logic [GROUPS-1:0][63:0] s9_sum;
 
     logic                    s10_segment;

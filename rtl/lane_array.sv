@@ -36,7 +36,7 @@ module lane_array #(
     output logic                   s8_buffer,
     output logic [4:0]             s8_row,
     output logic [COLUMN_BITS-1:0] s8_column,
-    output logic [15:0]            s8_height [LANES],
+    output logic [LANES-1:0][15:0]            s8_height,
 
     output logic                   lanes_busy
 );

@@ -237,7 +237,7 @@ module render_engine #(
     logic                   s8_buffer;
     logic [4:0]             s8_row;
     logic [COLUMN_BITS-1:0] s8_column;
-    logic [15:0]            s8_height [LANES];
+    logic [LANES-1:0][15:0] s8_height;
 
     lane_array #(
         .LANES (LANES)
@@ -274,14 +274,14 @@ module render_engine #(
     );
 
     // accumulator and tile buffers
-    logic        read_valid    [GROUPS];
-    logic [3:0]  read_bank     [GROUPS];
-    logic [6:0]  read_address  [GROUPS];
-    logic        write_valid   [GROUPS];
-    logic [3:0]  write_bank    [GROUPS];
-    logic [6:0]  write_address [GROUPS];
-    logic [63:0] write_data    [GROUPS];
-    logic [63:0] bank_read_data [16];
+    logic [GROUPS-1:0]       read_valid;
+    logic [GROUPS-1:0][3:0]  read_bank;
+    logic [GROUPS-1:0][6:0]  read_address;
+    logic [GROUPS-1:0]       write_valid;
+    logic [GROUPS-1:0][3:0]  write_bank;
+    logic [GROUPS-1:0][6:0]  write_address;
+    logic [GROUPS-1:0][63:0] write_data;
+    logic [15:0][63:0]       bank_read_data;
 
     accumulator #(
         .LANES (LANES)

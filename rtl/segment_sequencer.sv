@@ -67,7 +67,7 @@ module segment_sequencer #(
     logic                   walk_tile_last;
 
     // tile and buffer bookkeeping
-    logic [1:0]             state [2];
+    logic [1:0][1:0]        state;
     logic                   tile_open;
     logic                   render_buffer;
     logic                   drain_next;

@@ -155,9 +155,11 @@ module table_store (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (read_pending) begin
-            table_row[128*read_word +: 128] <= sram_read_data;
+    for (genvar word = 0; word < 4; word++) begin : g_prefetch
+        always_ff @(posedge clk) begin
+            if (read_pending && (read_word == word)) begin
+                table_row[128*word +: 128] <= sram_read_data;
+            end
         end
     end
 

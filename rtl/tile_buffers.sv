@@ -5,15 +5,15 @@ module tile_buffers #(
     input  logic                    reset_n,
 
     // render read, stage 7
-    input  logic                    read_valid [GROUPS],
-    input  logic [3:0]              read_bank [GROUPS],
-    input  logic [6:0]              read_address [GROUPS],
+    input  logic [GROUPS-1:0]                   read_valid,
+    input  logic [GROUPS-1:0][3:0]              read_bank,
+    input  logic [GROUPS-1:0][6:0]              read_address,
 
     // render write, stage 10
-    input  logic                    write_valid [GROUPS],
-    input  logic [3:0]              write_bank [GROUPS],
-    input  logic [6:0]              write_address [GROUPS],
-    input  logic [63:0]             write_data [GROUPS],
+    input  logic [GROUPS-1:0]                   write_valid,
+    input  logic [GROUPS-1:0][3:0]              write_bank,
+    input  logic [GROUPS-1:0][6:0]              write_address,
+    input  logic [GROUPS-1:0][63:0]             write_data,
 
     // drain read and zero write, four banks of one layer
     input  logic                    drain_read_valid,
@@ -25,7 +25,7 @@ module tile_buffers #(
     input  logic                    drain_zero_layer,
     input  logic [6:0]              drain_zero_address,
 
-    output logic [63:0]             bank_read_data [16],
+    output logic [15:0][63:0]           bank_read_data,
     output logic                    clear_busy
 );
 

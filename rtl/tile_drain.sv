@@ -14,7 +14,7 @@ module tile_drain (
     output logic                drain_zero_buffer,
     output logic                drain_zero_layer,
     output logic [6:0]          drain_zero_address,
-    input  logic [63:0]         bank_read_data [16],
+    input  logic [15:0][63:0]         bank_read_data,
 
     // tile stream
     output logic [255:0]        tile_tdata,
@@ -45,7 +45,7 @@ module tile_drain (
     logic [255:0] arriving_data;
     logic         arriving_last;
 
-    logic [255:0] held_data [2];
+    logic [1:0][255:0] held_data;
     logic         held_last [2];
     logic         held_layer [2];
     logic [1:0]   held_count;
