@@ -211,7 +211,7 @@ ci: ci_function ci_flow ci_checks
 
 ci_function:
 	$(PYTHON) -m unittest
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out $(CI_OUT)/function -j $(THREADS)
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function -j $(THREADS)
 	$(FOUR_STATE)
 	$(FOUR_STATE) --patch tests/cases/four_state_bad/lost_valid_reset.patch
 
