@@ -1,7 +1,5 @@
 #!/usr/bin/env python3
-"""Judge the final stage's router and timing reports: fail on a router violation, an unrouted net, an
-illegal macro, an unconnected supply, an unconstrained endpoint, a constraint that matches nothing or
-negative slack, unless signoff/pending lists the item."""
+"""Hold the routed render engine to its router and timing reports, less what signoff/pending lists."""
 import argparse
 import fnmatch
 import re

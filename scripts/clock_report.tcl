@@ -1,4 +1,4 @@
-# usage: CLOCK_DB=db SLOW_LIBS="..." FAST_LIBS="..." CLOCK_SDC=sdc RC_TCL=setRC.tcl REPORT=out.txt, run from the repository
+# sign-off's window for port registers on ASAP7: 5% of the period, and at least 30 ps
 set window_share 0.05
 set window_floor 30.0
 

@@ -1,7 +1,5 @@
 #!/usr/bin/env python3
-"""Print the [power] sources of the sign-off file: one point on each M9 strap where it crosses an M8
-strap of the same net under a bump of that net. Bumps stand on a square lattice for each rail, VSS
-offset from VDD by half the pitch in both directions, and each bump covers a square."""
+"""Print the sign-off file's feed points: the crossings of each net's M8 and M9 straps under its bumps."""
 import argparse
 import re
 import sys
