@@ -51,6 +51,12 @@ lap() {
 cp "$final/$design.odb" "$work/$design.odb"
 cp "$final/$design.spef" "$out/$design.spef"
 cp "$final/$design.gds" "$out/$design.gds"
+for copy in "$work/$design.odb" "$out/$design.spef" "$out/$design.gds"; do
+    if ! cmp -s "$copy" "$final/$(basename "$copy")"; then
+        echo "views: the final stage rewrote $(basename "$copy") during the copy" >&2
+        exit 1
+    fi
+done
 lap "copies"
 
 # constraints of the timing models, without the port driver
