@@ -231,3 +231,6 @@ check_vt: $(PLACE_DEF)
 
 check_vt_bad:
 	! $(PYTHON) scripts/check_vt.py tests/cases/vt_bad/render_engine.def
+
+# hand-off views of the final block
+include flow/views.mk
