@@ -34,7 +34,7 @@ FLOOR_FILES := flow/config.mk flow/write_def.tcl flow/floorplan.tcl flow/scan_sw
 PLACE_FILES := flow/config.mk flow/write_def.tcl flow/scan_stitch.tcl flow/place_timing.tcl
 CTS_FILES   := flow/config.mk flow/write_def.tcl flow/clock_prepare.tcl flow/clock_finish.tcl $(CONSTRAINTS)
 GRT_FILES   := flow/config.mk flow/write_def.tcl flow/route_prepare.tcl
-ROUTE_FILES := flow/config.mk flow/write_def.tcl
+ROUTE_FILES := flow/config.mk flow/write_def.tcl flow/route_finish.tcl
 FINAL_FILES := flow/config.mk flow/write_def.tcl flow/final_prepare.tcl flow/final_timing.tcl $(CONSTRAINTS)
 
 # the flow's Liberty files of each corner, for sessions of our own

@@ -54,7 +54,8 @@ export HOLD_SLACK_MARGIN      = 10
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_prepare.tcl
 
 # detailed route
-export DETAILED_ROUTE_ARGS = -droute_end_iter 64 -verbose 1 -spread_off_track
+export DETAILED_ROUTE_ARGS   = -droute_end_iter 64 -verbose 1 -spread_off_track
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_finish.tcl
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_prepare.tcl

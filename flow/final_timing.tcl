@@ -6,6 +6,12 @@ foreach corner {slow fast} {
 }
 read_db $::env(FINAL_DB)
 set block [ord::get_db_block]
+
+# The port budgets count from the registers' mean clock arrival, which the constraints measure as they
+# are read, so the wires come first. They are read again after the constraints' loads.
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(FINAL_SPEF)
+}
 set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
 set_propagated_clock [all_clocks]
