@@ -2,7 +2,9 @@ Runs
 ====
 
 One row for each run that decided something. Slack is at the slow corner in
-ps. Each row names its record.
+ps, hold at the fast corner unless the row says otherwise. Overflow counts the
+tracks over capacity on the global route, with the figure after the repairs
+on global routes in parentheses. Each row names its record.
 
 .. list-table::
    :header-rows: 1
@@ -43,3 +45,120 @@ ps. Each row names its record.
      - n/a
      - 14,044
      - first_placement.rst
+   * - clock tree, gate free to move
+     - clock tree
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 14,389
+     - clock_tree.rst
+   * - clock tree, skew limit 30 ps
+     - clock tree
+     - +4.7
+     - 0
+     - +10.0
+     - n/a
+     - n/a
+     - n/a
+     - clock_tree.rst
+   * - clock tree, skew limit 0
+     - clock tree
+     - +11.8
+     - 0
+     - +10.0
+     - n/a
+     - n/a
+     - n/a
+     - clock_tree.rst
+   * - global route, no blockages
+     - global route
+     - n/a
+     - n/a
+     - n/a
+     - 130 (53 after repair)
+     - n/a
+     - n/a
+     - global_route.rst
+   * - global route, channels at 30%
+     - global route
+     - n/a
+     - n/a
+     - n/a
+     - 29 (22)
+     - n/a
+     - n/a
+     - global_route.rst
+   * - global route, channels and a strip at 60%
+     - global route
+     - n/a
+     - n/a
+     - n/a
+     - 12 (5)
+     - n/a
+     - n/a
+     - global_route.rst
+   * - detailed route, pairs 27.02 um apart
+     - detailed route
+     - n/a
+     - n/a
+     - n/a
+     - 12 (5)
+     - 2,827
+     - n/a
+     - detailed_route.rst
+   * - detailed route, pairs on the track grid
+     - detailed route
+     - n/a
+     - n/a
+     - n/a
+     - 13 (9)
+     - 0
+     - n/a
+     - detailed_route.rst
+   * - first routed block
+     - final
+     - +4.5
+     - 0
+     - +5.8 at FF, +26.7 at SS
+     - 11 (11), all with free tracks
+     - 0
+     - 14,328
+     - routed_block.rst
+   * - sign-off slack, electrical, clocks, first block
+     - sign-off timing
+     - +11.7
+     - 0
+     - +9.1 at FF, +26.2 at SS
+     - n/a
+     - n/a
+     - 14,328
+     - routed_block.rst
+   * - routed block after new RTL
+     - final
+     - -10.7
+     - -15.6
+     - +7.1
+     - 18 (3), all with free tracks
+     - 0
+     - 14,298
+     - routed_block.rst
+   * - the same, repaired on extracted wires
+     - final
+     - +10.9
+     - 0
+     - +10.0 at FF, +24.1 at SS
+     - 18 (3), all with free tracks
+     - 0
+     - 14,298
+     - routed_block.rst
+   * - sign-off slack, electrical, clocks, repaired block
+     - sign-off timing
+     - +17.3
+     - 0
+     - +9.6 at FF, +23.7 at SS
+     - n/a
+     - n/a
+     - 14,298
+     - routed_block.rst
