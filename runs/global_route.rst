@@ -1,9 +1,9 @@
 Global route at the bank channels
 =================================
 
-The first global route of the clocked block ended 130 tracks over capacity
-on 129 gcell edges, 124 of them on M6, and 53 over after the repairs on
-global routes::
+The first global route of the clocked block ended 130 tracks over the
+router's derated capacity on 129 gcell edges, 124 of them on M6, and 53 over
+after the repairs on global routes::
 
     M6              342588        155887           45.50%             2 /  0 / 124
     Total          2575264        753751           29.27%             3 /  1 / 130
