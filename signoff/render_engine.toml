@@ -30,7 +30,7 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 
 [power]
 mode = "func"
-workload = "test=workload"
+workload = "test=workload,seed=12"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
 macro_mw.fakeregfile_128x64 = 1.5
