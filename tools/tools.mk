@@ -4,3 +4,4 @@ PNR_EXE      := /usr/local/bin/laypnr
 EQUIV_CHECK  := python3 tools/eqcheck.py
 SCAN_SHIFT   := tools/scan_shift.sh
 FOUR_STATE   := tools/four_state.sh
+IDLE_POWER   := tools/idle_power.sh
