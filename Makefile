@@ -234,3 +234,21 @@ check_vt_bad:
 
 # hand-off views of the final block
 include flow/views.mk
+
+# idle against full-load standard-cell power on the final block, and an open root gate that must fail
+idle_power: $(FINAL_DEF)
+	$(IDLE_POWER) --def $(FINAL_DEF) --spef $(BUILD)/final/$(DESIGN).spef --netlist $(BUILD)/final/$(DESIGN).v
+
+idle_power_bad: $(FINAL_DEF)
+	$(IDLE_POWER) --def $(FINAL_DEF) --spef $(BUILD)/final/$(DESIGN).spef --netlist $(BUILD)/final/$(DESIGN).v --bad
+
+# whole sign-off of the final block, then the project's own checks; every step runs and any failure fails the target
+SIGNOFF_OUT := build/signoff/$(DESIGN)
+OWN_CHECKS  := check_floorplan check_vt check_route clocks idle_power check_views ci_checks
+
+.PHONY: signoff idle_power idle_power_bad
+signoff: final views
+	status=0; \
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) -j $(THREADS) || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; done; \
+	exit $$status
