@@ -231,20 +231,20 @@ The run column names the testbench or flow run that covers each finding.
        source and sink following the shared reset, then checked tiles
      - |run-N5|
 
-.. |run-R1| replace:: R1
-.. |run-R2| replace:: R2
-.. |run-R3| replace:: R3
-.. |run-R4| replace:: R4
-.. |run-R5| replace:: R5
-.. |run-R6| replace:: R6
-.. |run-R7| replace:: R7
-.. |run-R8| replace:: R8
-.. |run-R9| replace:: R9
-.. |run-R10| replace:: R10
-.. |run-R11| replace:: R11
-.. |run-R12| replace:: R12
-.. |run-N1| replace:: N1
-.. |run-N2| replace:: N2
-.. |run-N3| replace:: N3
-.. |run-N4| replace:: N4
-.. |run-N5| replace:: N5
+.. |run-R1| replace:: bench run ``test=back_to_back``
+.. |run-R2| replace:: bench run ``test=core_reset``; gate-level simulation from random starts and all ones (sign-off gatesim)
+.. |run-R3| replace:: bench run ``test=overlap``, with the regfile model returning x on a same-address read and write
+.. |run-R4| replace:: bench run ``test=empty_tile``
+.. |run-R5| replace:: bench run ``test=table_commit``
+.. |run-R6| replace:: bench run ``test=wake``
+.. |run-R7| replace:: bench runs ``test=core_reset`` and ``test=ring_reset``; four-state run (``tools/four_state.sh``)
+.. |run-R8| replace:: bench run ``test=clamp``; model unit tests (``tests/test_model.py``)
+.. |run-R9| replace:: bench runs ``test=core_reset`` and ``test=ring_reset``, with the port assertions of every run
+.. |run-R10| replace:: bench run ``test=overlap``; routed timing at SS through the regfile read data (runs, routed block)
+.. |run-R11| replace:: sign-off clocks check on the routed block: port registers within 19.7 ps of the mean, limit 34 ps (runs, routed block)
+.. |run-R12| replace:: global route with 3 edges one track over derated capacity, and 1,903 hold buffers of which 7 at macro inputs (runs, global route and routed block)
+.. |run-N1| replace:: open, listed in ``signoff/pending`` as ``band_rule``
+.. |run-N2| replace:: bench run ``test=backpressure`` (holds until both buffers fill, then the next tile waits)
+.. |run-N3| replace:: bench run ``test=ring``
+.. |run-N4| replace:: bench run ``test=table_commit``
+.. |run-N5| replace:: bench run ``test=core_reset``
