@@ -398,29 +398,31 @@ Outline
 The die is a rectangle 1.6 times as wide as it is high. The core lies 2.16 um
 inside it on every side, and its area is set so that standard cells and
 macros fill 63% of it. The flow computes the outline from the synthesized area
-in this way, and the outline is frozen at RTL freeze. With the first estimate
-of the cell count:
+in this way, and the outline is frozen at RTL freeze. With the 12-lane
+netlist of the trial synthesis:
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - area (um2)
-   * - 78,000 standard cells of about 0.16 um2 (estimate)
-     - 12,480
+   * - 46,800 synthesized standard cells
+     - 7,054
    * - 16 ``fakeregfile_128x64`` of 8.36 x 33.60 um
      - 4,494
    * - one ``fakeram_256x128`` of 16.72 x 84.00 um
      - 1,404
    * - cells and macros
-     - 18,379
+     - 12,952
    * - core at 63% utilization
-     - 29,173
+     - 20,559
 
 The core height is rounded to whole rows of 0.27 um and its width to whole
-sites of 0.054 um. This gives a core of 217.40 x 134.19 um (497 rows) in a die
-of 221.72 x 138.51 um. Placement aims at a density of 0.68, which leaves the
-rest of the free area to the clock tree, repair buffers and scan.
+sites of 0.054 um. This gives a core of 182.57 x 112.59 um (417 rows) in a die
+of 186.89 x 116.91 um. The plan's first estimate of 78,000 cells of 0.16 um2
+would have needed a die of 221.72 x 138.51 um. Placement aims at a density of
+0.68, which leaves the rest of the free area to the clock tree, repair
+buffers and scan.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -444,22 +446,26 @@ Macro placement
 
 The SRAM has its pins on its west side in R0, so MY turns them east toward the
 table store and the lanes. The strip west of it holds the edge ingest next to
-the edge pins. Lane group 0 writes banks 0 and 2 and lane group 1 banks 1 and
-3, so each bank row serves one lane group and one half of the accumulator.
-Lanes 0 to 3 and their accumulator half lie in the north half of the core,
-lanes 4 to 7 and theirs in the south half, and the broadcast registers at the
+the edge pins. With twelve lanes each lane group writes every bank in turn,
+since group ``g`` of segment ``s`` uses bank ``(3s + g) mod 4``, so both
+bank rows serve all three groups and the placer is left to spread the lanes
+and the accumulator between the rows, with the broadcast registers at the
 centre of the lane array. The drain and its output register stand between the
 bank rows at the east edge. The ring node and the reset and clock logic stand
 near the south pins in the west half.
 
 A regfile has all 210 signal pins on its 33.6 um west side in R0. The two banks
 of one buffer and layer form a pair, the west one mirrored, so that their pins
-face one channel between them. A pair is 2 x 8.36 + 10.3 = 27.02 um wide, and a
-row of four pairs is 108.08 um, half the core width. With the write masks tied
+face one channel between them. A pair is 2 x 8.36 + 10.352 = 27.072 um wide,
+188 times the 0.144 um pitch shared by the M3, M4 and M5 tracks, and a row
+of four pairs is 108.29 um, half the core width. At the first plan's pitch of
+27.02 um each pair met the tracks at another offset, and the router left
+2,827 violations at the pin edges of some pairs, so the pairs stand on the
+track grid. With the write masks tied
 high, a bank has 144 signal pins in use (64 read data, 64 write data, two
 7-bit addresses and two enables) besides its two clock pins. The banks of a
 pair share their addresses and write data, so 210 nets leave a channel, or 288
-if they did not share. The channel's 10.3 um mouth offers these vertical
+if they did not share. The channel's 10.352 um mouth offers these vertical
 tracks:
 
 .. list-table::
@@ -532,7 +538,8 @@ the drain and the clock pins of the 17 macros. The ungated branch feeds the
 edge skid buffer, the gate's enable flop, the core half of the ring crossing
 and the core registers. It is balanced with the leaves of the gated branch, so
 every core register sees the same insertion delay, planned at about 300 ps at
-SS with clock wires on M5 to M7. The finer gates that synthesis adds for
+SS with clock wires on M5 to M7 (328 ps mean and 32 ps skew in the sign-off
+run of the routed block). The finer gates that synthesis adds for
 register groups with a common enable hang below the root gate. ``ring_clk``
 has a small tree of its own without a gate.
 
