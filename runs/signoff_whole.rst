@@ -1,0 +1,62 @@
+Whole sign-off runs
+===================
+
+``signoff run signoff/render_engine.toml`` was run twice on the routed block.
+
+The first run (flow at ``bc90d83``) stopped on the netlist of the layout:
+the clock tree's macro branches named each net after the buffer that drives
+it, and the netlist reader refuses a net and a cell of one name::
+
+    error run: yosys exited with 1: .../layout/final.v:231436: ERROR: Cannot add
+    cell `\macro_clock_0' because a signal with the same name was already created
+
+That failed equivalence, RTL comparison, structure, crossings, the final
+gate-level simulation and the parasitics of those 20 nets. The power
+workload was also named without its seed. Both were fixed (``d264687``).
+
+The second run (``--record``, flow at ``634aac5``) gave 26 passing checks and
+two failures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, design, bench, coverage, mutants, gatesim
+     - pass (coverage 99.8% of lines, 99.6% of branches; mutants 93% and 95%)
+   * - size, equiv, rtl, crossings
+     - pass (286 of 28,414 points of the RTL comparison rest on random cycles)
+   * - structure
+     - fail: the 41 reserved bits of ``edge_tdata`` are unread inputs
+   * - placement, macros, grid, routing, drc, lvs
+     - pass (0 router violations, 0 DRC markers outside the rules that stock blocks break)
+   * - corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions
+     - pass (setup +17.3 ps at SS, hold +9.6 ps at FF, port registers 19.7 ps from the mean)
+   * - power
+     - pass: 200.6 mW, of which 160.2 mW in the macros
+   * - ir
+     - fail: 5.13% on VDD and 4.75% on VSS, limit 3%
+   * - goals
+     - pass: 10.907 pixel updates a cycle, goal at least 7.8
+
+The reserved bits were listed under ``[[allow]]`` with their reason.
+
+The drop sits at the register files in the middle of each bank row::
+
+    fail drop/VDD: 5.1279 % (at most 3), 35.9 mV at u_buffers.g_bank[2].u_bank.u_macro (99.24, 98.112)
+    fail drop/VSS: 4.7529 % (at most 3), 33.3 mV at u_buffers.g_bank[7].u_bank.u_macro (126.312, 18.72)
+
+The macros draw 160 mW where the specification's power figures give 26.5 mW:
+the regfile's Liberty states about 8 mW a bank at this clock, and sign-off
+adds ``power.macro_mw`` (1.5 mW a bank, 2.5 mW for the table SRAM) to it
+rather than replacing it. With the same grid, bumps on a 30 um pitch gave
+4.42% and on a 25 um pitch 4.68% (VSS), so the drop is local to the banks
+and not set by the feed points.
+
+One grid change was tried on a copy of the flow: M5 straps every 1.08 um
+and M6 straps every 2.7 um in a grid of the memories' own, joined to M7, and
+the M7 straps of the core every 10.8 um instead of 21.6 um. It routed clean
+and met timing (+11.3 ps), but the drop grew to 14.4% on VDD and 10.4% on
+VSS, with the worst at banks 4 and 5, so some of the new straps were not
+joined to the mesh above them. The change was not kept, and the drop stays
+open in ``signoff/pending`` with these figures.
