@@ -2,7 +2,7 @@
 VIEWS        := build/views
 VIEW_THREADS := 4
 VIEW_INPUTS  := $(foreach suffix,odb spef gds,$(BUILD)/final/$(DESIGN).$(suffix))
-VIEW_FILES   := tools/views.sh scripts/views_abstract.tcl scripts/views_model.tcl scripts/views_sdc.tcl \
+VIEW_FILES   := tools/views.sh scripts/views_abstract.tcl scripts/physical_masters.tcl scripts/views_model.tcl scripts/views_sdc.tcl \
 	scripts/model_sdc.py $(CONSTRAINTS) tools/tools.mk
 VIEW_OUTPUTS := $(foreach suffix,.lef .v .spef .gds _ss.lib _ff.lib _func.sdc _shift.sdc,$(VIEWS)/$(DESIGN)$(suffix))
 

@@ -4,19 +4,5 @@ read_db $::env(VIEW_DB)
 # layers that the block leaves free.
 write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
 
-# taps, fill and decaps have no signal pins and no model
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-        set signals 0
-        foreach mterm [$master getMTerms] {
-            if {[$mterm getSigType] ni {POWER GROUND}} {
-                incr signals
-            }
-        }
-        if {!$signals} {
-            lappend physical [$master getName]
-        }
-    }
-}
-write_verilog -remove_cells $physical $::env(VIEW_NETLIST)
+source [file join [file dirname [info script]] physical_masters.tcl]
+write_verilog -remove_cells [physical_masters] $::env(VIEW_NETLIST)

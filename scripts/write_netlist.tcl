@@ -4,19 +4,5 @@ foreach lef $::env(LEF_FILES) {
 }
 read_def $::env(DEF_FILE)
 
-# taps, fill and decaps have no signal pins and no model
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-        set signals 0
-        foreach mterm [$master getMTerms] {
-            if {[$mterm getSigType] ni {POWER GROUND}} {
-                incr signals
-            }
-        }
-        if {!$signals} {
-            lappend physical [$master getName]
-        }
-    }
-}
-write_verilog -remove_cells $physical $::env(NETLIST)
+source [file join [file dirname [info script]] physical_masters.tcl]
+write_verilog -remove_cells [physical_masters] $::env(NETLIST)
