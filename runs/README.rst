@@ -162,3 +162,30 @@ on global routes in parentheses. Each row names its record.
      - n/a
      - 14,298
      - routed_block.rst
+   * - whole sign-off, first
+     - sign-off
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 14,298
+     - signoff_whole.rst
+   * - whole sign-off, second (recorded)
+     - sign-off
+     - +17.3
+     - 0
+     - +9.6 at FF
+     - n/a
+     - 0
+     - 14,298
+     - signoff_whole.rst
+   * - whole sign-off, third
+     - sign-off, OPEN on ir
+     - +17.3
+     - 0
+     - +9.6 at FF
+     - n/a
+     - 0
+     - 14,298
+     - signoff_whole.rst

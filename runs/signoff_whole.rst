@@ -60,3 +60,9 @@ and met timing (+11.3 ps), but the drop grew to 14.4% on VDD and 10.4% on
 VSS, with the worst at banks 4 and 5, so some of the new straps were not
 joined to the mesh above them. The change was not kept, and the drop stays
 open in ``signoff/pending`` with these figures.
+
+A third whole run on the same block, with the reserved bits listed and the
+open items in ``signoff/pending``, ended::
+
+    SIGNOFF OPEN render_engine (not signed off): 28 passed; open: ir; not applicable:
+    frozen, antenna, rebuilt, levels, faults
