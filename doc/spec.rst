@@ -625,19 +625,29 @@ corner (0.7 V), which allows 21 mV on VDD and on VSS.
      - 0.12 um, every 5.4 um for each net
      - crosses the macros and meets their M4 supply bars
    * - M6
-     - 0.288 um, every 5.4 um
+     - 0.288 um, every 2.7 um
      - spreads across the rows
    * - M7
-     - 0.544 um, every 21.6 um
+     - 0.544 um, every 10.8 um
      - carries M6 up to M8, leaving M7 otherwise to signals
    * - M8
-     - 1.6 um, every 10.8 um
+     - 2.0 um (the layer's widest), every 7.2 um
      - mesh, no signals
    * - M9
-     - 1.6 um, every 10.8 um
+     - 2.0 um, every 7.2 um
      - mesh, no signals, and the block's supply pins
 
 Vias join each layer to the next where straps of one net cross.
+
+The first grid had M6 straps every 5.4 um, M7 every 21.6 um and 1.6 um M8
+and M9 straps every 10.8 um. Sign-off measured 5.13% on VDD at the banks,
+because the register files' Liberty gives them 8.1 mW each where the
+estimate below has 1.5 mW, and sign-off adds ``power.macro_mw`` to the
+Liberty's power. The current of a bank row then runs along the M6 straps to
+M7 straps up to 10.8 um away. Halving the M6 and M7 pitches and widening the
+mesh brought the drop to 2.35% at the same power (runs, whole sign-off
+runs). Bumps on a finer lattice did not help: 30 um and 25 um pitches left
+4.4% and 4.7%.
 
 Power estimate
 ~~~~~~~~~~~~~~

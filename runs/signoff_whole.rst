@@ -58,11 +58,42 @@ and M6 straps every 2.7 um in a grid of the memories' own, joined to M7, and
 the M7 straps of the core every 10.8 um instead of 21.6 um. It routed clean
 and met timing (+11.3 ps), but the drop grew to 14.4% on VDD and 10.4% on
 VSS, with the worst at banks 4 and 5, so some of the new straps were not
-joined to the mesh above them. The change was not kept, and the drop stays
-open in ``signoff/pending`` with these figures.
+joined to the mesh above them. That change was not kept.
 
 A third whole run on the same block, with the reserved bits listed and the
 open items in ``signoff/pending``, ended::
 
     SIGNOFF OPEN render_engine (not signed off): 28 passed; open: ir; not applicable:
     frozen, antenna, rebuilt, levels, faults
+
+The drop was then traced to the straps above the banks. A bank row draws
+about 75 mW in sign-off, which runs along the M6 straps to M7 straps up to
+10.8 um away, then up the sparse M7 straps to the mesh. Two core-grid
+changes were routed and measured side by side, each on a copy of the flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - setup at SS, flow (ps)
+     - router violations
+     - drop VDD
+     - drop VSS
+   * - as built: M6 every 5.4 um, M7 every 21.6 um, M8 and M9 1.6 um every 10.8 um
+     - +10.9
+     - 0
+     - 5.13%
+     - 4.75%
+   * - M6 every 2.7 um, M7 every 10.8 um
+     - +18.8
+     - 0
+     - 3.20%
+     - pass
+   * - the same, and M8 and M9 2.0 um every 7.2 um
+     - +14.5
+     - 0
+     - 2.35% (16.5 mV), the worst rail
+     - pass
+
+The last grid was kept, the feed points were written again for its mesh,
+and the block was rebuilt for the next whole run.

@@ -38,36 +38,66 @@ macro_mw.fakeram_256x128 = 2.5
 # bumps on a 40 um lattice for each rail, VDD 20 um from the core's lower left corner and VSS at it,
 # each fed at the crossings of its net's M8 and M9 straps under a 20 um square (scripts/feed_points.py)
 sources.VDD = [
-    ["M9", 18.160, 18.160], ["M9", 18.160, 28.960], ["M9", 18.160, 61.360], ["M9", 18.160, 72.160],
-    ["M9", 18.160, 93.760], ["M9", 18.160, 104.560], ["M9", 28.960, 18.160], ["M9", 28.960, 28.960],
-    ["M9", 28.960, 61.360], ["M9", 28.960, 72.160], ["M9", 28.960, 93.760], ["M9", 28.960, 104.560],
-    ["M9", 61.360, 18.160], ["M9", 61.360, 28.960], ["M9", 61.360, 61.360], ["M9", 61.360, 72.160],
-    ["M9", 61.360, 93.760], ["M9", 61.360, 104.560], ["M9", 72.160, 18.160], ["M9", 72.160, 28.960],
-    ["M9", 72.160, 61.360], ["M9", 72.160, 72.160], ["M9", 72.160, 93.760], ["M9", 72.160, 104.560],
-    ["M9", 93.760, 18.160], ["M9", 93.760, 28.960], ["M9", 93.760, 61.360], ["M9", 93.760, 72.160],
-    ["M9", 93.760, 93.760], ["M9", 93.760, 104.560], ["M9", 104.560, 18.160], ["M9", 104.560, 28.960],
-    ["M9", 104.560, 61.360], ["M9", 104.560, 72.160], ["M9", 104.560, 93.760], ["M9", 104.560, 104.560],
-    ["M9", 136.960, 18.160], ["M9", 136.960, 28.960], ["M9", 136.960, 61.360], ["M9", 136.960, 72.160],
-    ["M9", 136.960, 93.760], ["M9", 136.960, 104.560], ["M9", 147.760, 18.160], ["M9", 147.760, 28.960],
-    ["M9", 147.760, 61.360], ["M9", 147.760, 72.160], ["M9", 147.760, 93.760], ["M9", 147.760, 104.560],
-    ["M9", 180.160, 18.160], ["M9", 180.160, 28.960], ["M9", 180.160, 61.360], ["M9", 180.160, 72.160],
-    ["M9", 180.160, 93.760], ["M9", 180.160, 104.560],
+    ["M9", 14.960, 14.960], ["M9", 14.960, 22.160], ["M9", 14.960, 29.360], ["M9", 14.960, 58.160],
+    ["M9", 14.960, 65.360], ["M9", 14.960, 94.160], ["M9", 14.960, 101.360], ["M9", 14.960, 108.560],
+    ["M9", 22.160, 14.960], ["M9", 22.160, 22.160], ["M9", 22.160, 29.360], ["M9", 22.160, 58.160],
+    ["M9", 22.160, 65.360], ["M9", 22.160, 94.160], ["M9", 22.160, 101.360], ["M9", 22.160, 108.560],
+    ["M9", 29.360, 14.960], ["M9", 29.360, 22.160], ["M9", 29.360, 29.360], ["M9", 29.360, 58.160],
+    ["M9", 29.360, 65.360], ["M9", 29.360, 94.160], ["M9", 29.360, 101.360], ["M9", 29.360, 108.560],
+    ["M9", 58.160, 14.960], ["M9", 58.160, 22.160], ["M9", 58.160, 29.360], ["M9", 58.160, 58.160],
+    ["M9", 58.160, 65.360], ["M9", 58.160, 94.160], ["M9", 58.160, 101.360], ["M9", 58.160, 108.560],
+    ["M9", 65.360, 14.960], ["M9", 65.360, 22.160], ["M9", 65.360, 29.360], ["M9", 65.360, 58.160],
+    ["M9", 65.360, 65.360], ["M9", 65.360, 94.160], ["M9", 65.360, 101.360], ["M9", 65.360, 108.560],
+    ["M9", 94.160, 14.960], ["M9", 94.160, 22.160], ["M9", 94.160, 29.360], ["M9", 94.160, 58.160],
+    ["M9", 94.160, 65.360], ["M9", 94.160, 94.160], ["M9", 94.160, 101.360], ["M9", 94.160, 108.560],
+    ["M9", 101.360, 14.960], ["M9", 101.360, 22.160], ["M9", 101.360, 29.360], ["M9", 101.360, 58.160],
+    ["M9", 101.360, 65.360], ["M9", 101.360, 94.160], ["M9", 101.360, 101.360], ["M9", 101.360, 108.560],
+    ["M9", 108.560, 14.960], ["M9", 108.560, 22.160], ["M9", 108.560, 29.360], ["M9", 108.560, 58.160],
+    ["M9", 108.560, 65.360], ["M9", 108.560, 94.160], ["M9", 108.560, 101.360], ["M9", 108.560, 108.560],
+    ["M9", 137.360, 14.960], ["M9", 137.360, 22.160], ["M9", 137.360, 29.360], ["M9", 137.360, 58.160],
+    ["M9", 137.360, 65.360], ["M9", 137.360, 94.160], ["M9", 137.360, 101.360], ["M9", 137.360, 108.560],
+    ["M9", 144.560, 14.960], ["M9", 144.560, 22.160], ["M9", 144.560, 29.360], ["M9", 144.560, 58.160],
+    ["M9", 144.560, 65.360], ["M9", 144.560, 94.160], ["M9", 144.560, 101.360], ["M9", 144.560, 108.560],
+    ["M9", 151.760, 14.960], ["M9", 151.760, 22.160], ["M9", 151.760, 29.360], ["M9", 151.760, 58.160],
+    ["M9", 151.760, 65.360], ["M9", 151.760, 94.160], ["M9", 151.760, 101.360], ["M9", 151.760, 108.560],
+    ["M9", 173.360, 14.960], ["M9", 173.360, 22.160], ["M9", 173.360, 29.360], ["M9", 173.360, 58.160],
+    ["M9", 173.360, 65.360], ["M9", 173.360, 94.160], ["M9", 173.360, 101.360], ["M9", 173.360, 108.560],
+    ["M9", 180.560, 14.960], ["M9", 180.560, 22.160], ["M9", 180.560, 29.360], ["M9", 180.560, 58.160],
+    ["M9", 180.560, 65.360], ["M9", 180.560, 94.160], ["M9", 180.560, 101.360], ["M9", 180.560, 108.560],
 ]
 sources.VSS = [
-    ["M9", 4.160, 4.160], ["M9", 4.160, 36.560], ["M9", 4.160, 47.360], ["M9", 4.160, 79.760],
-    ["M9", 4.160, 90.560], ["M9", 4.160, 112.160], ["M9", 36.560, 4.160], ["M9", 36.560, 36.560],
-    ["M9", 36.560, 47.360], ["M9", 36.560, 79.760], ["M9", 36.560, 90.560], ["M9", 36.560, 112.160],
-    ["M9", 47.360, 4.160], ["M9", 47.360, 36.560], ["M9", 47.360, 47.360], ["M9", 47.360, 79.760],
-    ["M9", 47.360, 90.560], ["M9", 47.360, 112.160], ["M9", 79.760, 4.160], ["M9", 79.760, 36.560],
-    ["M9", 79.760, 47.360], ["M9", 79.760, 79.760], ["M9", 79.760, 90.560], ["M9", 79.760, 112.160],
-    ["M9", 90.560, 4.160], ["M9", 90.560, 36.560], ["M9", 90.560, 47.360], ["M9", 90.560, 79.760],
-    ["M9", 90.560, 90.560], ["M9", 90.560, 112.160], ["M9", 112.160, 4.160], ["M9", 112.160, 36.560],
-    ["M9", 112.160, 47.360], ["M9", 112.160, 79.760], ["M9", 112.160, 90.560], ["M9", 112.160, 112.160],
-    ["M9", 122.960, 4.160], ["M9", 122.960, 36.560], ["M9", 122.960, 47.360], ["M9", 122.960, 79.760],
-    ["M9", 122.960, 90.560], ["M9", 122.960, 112.160], ["M9", 155.360, 4.160], ["M9", 155.360, 36.560],
-    ["M9", 155.360, 47.360], ["M9", 155.360, 79.760], ["M9", 155.360, 90.560], ["M9", 155.360, 112.160],
-    ["M9", 166.160, 4.160], ["M9", 166.160, 36.560], ["M9", 166.160, 47.360], ["M9", 166.160, 79.760],
-    ["M9", 166.160, 90.560], ["M9", 166.160, 112.160],
+    ["M9", 4.160, 4.160], ["M9", 4.160, 11.360], ["M9", 4.160, 32.960], ["M9", 4.160, 40.160],
+    ["M9", 4.160, 47.360], ["M9", 4.160, 76.160], ["M9", 4.160, 83.360], ["M9", 4.160, 90.560],
+    ["M9", 4.160, 112.160], ["M9", 11.360, 4.160], ["M9", 11.360, 11.360], ["M9", 11.360, 32.960],
+    ["M9", 11.360, 40.160], ["M9", 11.360, 47.360], ["M9", 11.360, 76.160], ["M9", 11.360, 83.360],
+    ["M9", 11.360, 90.560], ["M9", 11.360, 112.160], ["M9", 32.960, 4.160], ["M9", 32.960, 11.360],
+    ["M9", 32.960, 32.960], ["M9", 32.960, 40.160], ["M9", 32.960, 47.360], ["M9", 32.960, 76.160],
+    ["M9", 32.960, 83.360], ["M9", 32.960, 90.560], ["M9", 32.960, 112.160], ["M9", 40.160, 4.160],
+    ["M9", 40.160, 11.360], ["M9", 40.160, 32.960], ["M9", 40.160, 40.160], ["M9", 40.160, 47.360],
+    ["M9", 40.160, 76.160], ["M9", 40.160, 83.360], ["M9", 40.160, 90.560], ["M9", 40.160, 112.160],
+    ["M9", 47.360, 4.160], ["M9", 47.360, 11.360], ["M9", 47.360, 32.960], ["M9", 47.360, 40.160],
+    ["M9", 47.360, 47.360], ["M9", 47.360, 76.160], ["M9", 47.360, 83.360], ["M9", 47.360, 90.560],
+    ["M9", 47.360, 112.160], ["M9", 76.160, 4.160], ["M9", 76.160, 11.360], ["M9", 76.160, 32.960],
+    ["M9", 76.160, 40.160], ["M9", 76.160, 47.360], ["M9", 76.160, 76.160], ["M9", 76.160, 83.360],
+    ["M9", 76.160, 90.560], ["M9", 76.160, 112.160], ["M9", 83.360, 4.160], ["M9", 83.360, 11.360],
+    ["M9", 83.360, 32.960], ["M9", 83.360, 40.160], ["M9", 83.360, 47.360], ["M9", 83.360, 76.160],
+    ["M9", 83.360, 83.360], ["M9", 83.360, 90.560], ["M9", 83.360, 112.160], ["M9", 90.560, 4.160],
+    ["M9", 90.560, 11.360], ["M9", 90.560, 32.960], ["M9", 90.560, 40.160], ["M9", 90.560, 47.360],
+    ["M9", 90.560, 76.160], ["M9", 90.560, 83.360], ["M9", 90.560, 90.560], ["M9", 90.560, 112.160],
+    ["M9", 112.160, 4.160], ["M9", 112.160, 11.360], ["M9", 112.160, 32.960], ["M9", 112.160, 40.160],
+    ["M9", 112.160, 47.360], ["M9", 112.160, 76.160], ["M9", 112.160, 83.360], ["M9", 112.160, 90.560],
+    ["M9", 112.160, 112.160], ["M9", 119.360, 4.160], ["M9", 119.360, 11.360], ["M9", 119.360, 32.960],
+    ["M9", 119.360, 40.160], ["M9", 119.360, 47.360], ["M9", 119.360, 76.160], ["M9", 119.360, 83.360],
+    ["M9", 119.360, 90.560], ["M9", 119.360, 112.160], ["M9", 126.560, 4.160], ["M9", 126.560, 11.360],
+    ["M9", 126.560, 32.960], ["M9", 126.560, 40.160], ["M9", 126.560, 47.360], ["M9", 126.560, 76.160],
+    ["M9", 126.560, 83.360], ["M9", 126.560, 90.560], ["M9", 126.560, 112.160], ["M9", 155.360, 4.160],
+    ["M9", 155.360, 11.360], ["M9", 155.360, 32.960], ["M9", 155.360, 40.160], ["M9", 155.360, 47.360],
+    ["M9", 155.360, 76.160], ["M9", 155.360, 83.360], ["M9", 155.360, 90.560], ["M9", 155.360, 112.160],
+    ["M9", 162.560, 4.160], ["M9", 162.560, 11.360], ["M9", 162.560, 32.960], ["M9", 162.560, 40.160],
+    ["M9", 162.560, 47.360], ["M9", 162.560, 76.160], ["M9", 162.560, 83.360], ["M9", 162.560, 90.560],
+    ["M9", 162.560, 112.160], ["M9", 169.760, 4.160], ["M9", 169.760, 11.360], ["M9", 169.760, 32.960],
+    ["M9", 169.760, 40.160], ["M9", 169.760, 47.360], ["M9", 169.760, 76.160], ["M9", 169.760, 83.360],
+    ["M9", 169.760, 90.560], ["M9", 169.760, 112.160],
 ]
 
 [[crossing]]
