@@ -189,3 +189,30 @@ on global routes in parentheses. Each row names its record.
      - 0
      - 14,298
      - signoff_whole.rst
+   * - M6 every 2.7 um, M7 every 10.8 um (copy of the flow)
+     - sign-off power and ir
+     - +18.8 (flow)
+     - 0
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - signoff_whole.rst
+   * - the same, M8 and M9 2.0 um every 7.2 um (copy of the flow)
+     - sign-off power and ir
+     - +14.5 (flow)
+     - 0
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - signoff_whole.rst
+   * - whole sign-off, fourth, denser grid (recorded)
+     - sign-off, PASS
+     - +17.7
+     - 0
+     - +9.0 at FF, +21.6 at SS
+     - n/a
+     - 0
+     - 14,260
+     - signoff_whole.rst

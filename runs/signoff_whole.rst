@@ -97,3 +97,11 @@ changes were routed and measured side by side, each on a copy of the flow:
 
 The last grid was kept, the feed points were written again for its mesh,
 and the block was rebuilt for the next whole run.
+
+The fourth whole run, on the rebuilt block with the denser grid
+(``--record``), gave::
+
+    SIGNOFF PASS render_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with setup +17.7 ps at SS, hold +9.0 ps at FF, port registers 25.1 ps from
+the mean, and a static drop of 2.35% (16.5 mV) at 200.8 mW.
