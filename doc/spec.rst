@@ -538,7 +538,7 @@ the drain and the clock pins of the 17 macros. The ungated branch feeds the
 edge skid buffer, the gate's enable flop, the core half of the ring crossing
 and the core registers. It is balanced with the leaves of the gated branch, so
 every core register sees the same insertion delay, planned at about 300 ps at
-SS with clock wires on M5 to M7 (328 ps mean and 32 ps skew in the sign-off
+SS with clock wires on M5 to M7 (324 ps mean and 44 ps skew in the last whole sign-off
 run of the routed block). The finer gates that synthesis adds for
 register groups with a common enable hang below the root gate. ``ring_clk``
 has a small tree of its own without a gate.

@@ -214,5 +214,5 @@ on global routes in parentheses. Each row names its record.
      - +9.0 at FF, +21.6 at SS
      - n/a
      - 0
-     - 14,260
+     - 14,139
      - signoff_whole.rst
