@@ -52,21 +52,8 @@ lap() {
 cp "$database" "$out/render_engine.odb"
 cat > "$out/netlist.tcl" <<EOF
 read_db $out/render_engine.odb
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-    foreach master [\$lib getMasters] {
-        set signals 0
-        foreach mterm [\$master getMTerms] {
-            if {[\$mterm getSigType] ni {POWER GROUND}} {
-                incr signals
-            }
-        }
-        if {!\$signals} {
-            lappend physical [\$master getName]
-        }
-    }
-}
-write_verilog -remove_cells \$physical $out/render_engine.v
+source $root/scripts/physical_masters.tcl
+write_verilog -remove_cells [physical_masters] $out/render_engine.v
 EOF
 laypnr -exit "$out/netlist.tcl" > "$out/netlist.log" 2>&1 || { tail -20 "$out/netlist.log"; exit 1; }
 netlist=$out/render_engine.v
