@@ -41,6 +41,9 @@ FINAL_FILES := flow/config.mk flow/write_def.tcl flow/final_prepare.tcl flow/fin
 CORNER_LIBS = SLOW_LIBS="$$($(ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')" \
 	FAST_LIBS="$$($(ORFS) print-FAST_LIB_FILES | sed -n 's/^FAST_LIB_FILES: //p')"
 
+# DEF of a stage from its database, which openroad and sign-off can read
+WRITE_DEF = ODB_FILE=$(@D)/$(DESIGN).odb DEF_FILE=$@ $(PNR_EXE) -exit flow/write_def.tcl > $(@D)/write_def.log 2>&1
+
 # A stage runs again when the content of its inputs changes: its stamp file is rewritten only then.
 define stamp
 	@mkdir -p $(dir $@)
@@ -82,7 +85,7 @@ $(FLOOR_DEF): $(BUILD)/stamps/floorplan
 	cp constraints/func.sdc $(ORFS_RESULTS)/1_2_yosys.sdc
 	$(call TIMED,floorplan) $(ORFS) floorplan
 	cp $(ORFS_RESULTS)/2_floorplan.odb $(@D)/$(DESIGN).odb
-	ODB_FILE=$(@D)/$(DESIGN).odb DEF_FILE=$@ $(PNR_EXE) -exit flow/write_def.tcl > $(@D)/write_def.log 2>&1
+	$(WRITE_DEF)
 
 # placement, with scan stitching after the first global placement
 place: $(PLACE_DEF)
@@ -96,7 +99,7 @@ $(PLACE_DEF): $(BUILD)/stamps/place $(FLOOR_DEF)
 	$(call TIMED,place) $(ORFS) place
 	cp $(ORFS_RESULTS)/3_place.odb $(@D)/$(DESIGN).odb
 	cp $(ORFS_WORK)/reports/asap7/$(DESIGN)/base/place_timing.txt $(@D)/timing.txt
-	ODB_FILE=$(@D)/$(DESIGN).odb DEF_FILE=$@ $(PNR_EXE) -exit flow/write_def.tcl > $(@D)/write_def.log 2>&1
+	$(WRITE_DEF)
 
 # clock tree, with timing repaired after the constraints are read again on the built tree
 cts: $(CTS_DEF)
@@ -109,7 +112,7 @@ $(CTS_DEF): $(BUILD)/stamps/cts $(PLACE_DEF)
 	mkdir -p $(@D)
 	$(call TIMED,cts) $(ORFS) cts
 	cp $(ORFS_RESULTS)/4_cts.odb $(@D)/$(DESIGN).odb
-	ODB_FILE=$(@D)/$(DESIGN).odb DEF_FILE=$@ $(PNR_EXE) -exit flow/write_def.tcl > $(@D)/write_def.log 2>&1
+	$(WRITE_DEF)
 
 # global route with antenna repair and timing repair on its wires
 grt: $(GRT_DEF)
@@ -123,7 +126,7 @@ $(GRT_DEF): $(BUILD)/stamps/grt $(CTS_DEF)
 	$(call TIMED,grt) $(ORFS) grt
 	cp $(ORFS_RESULTS)/5_1_grt.odb $(@D)/$(DESIGN).odb
 	cp $(ORFS_WORK)/reports/asap7/$(DESIGN)/base/congestion.rpt $(@D)/congestion.rpt
-	ODB_FILE=$(@D)/$(DESIGN).odb DEF_FILE=$@ $(PNR_EXE) -exit flow/write_def.tcl > $(@D)/write_def.log 2>&1
+	$(WRITE_DEF)
 
 # detailed route and fill cells
 route: $(ROUTE_DEF)
@@ -137,7 +140,7 @@ $(ROUTE_DEF): $(BUILD)/stamps/route $(GRT_DEF)
 	$(call TIMED,route) $(ORFS) route
 	cp $(ORFS_RESULTS)/5_route.odb $(@D)/$(DESIGN).odb
 	cp $(ORFS_WORK)/reports/asap7/$(DESIGN)/base/5_route_drc.rpt $(@D)/drc.rpt
-	ODB_FILE=$(@D)/$(DESIGN).odb DEF_FILE=$@ $(PNR_EXE) -exit flow/write_def.tcl > $(@D)/write_def.log 2>&1
+	$(WRITE_DEF)
 
 # final database, timing on extracted wires, netlist, DEF and GDS
 final: $(FINAL_DEF)
@@ -159,7 +162,7 @@ $(FINAL_DEF): $(BUILD)/stamps/final $(ROUTE_DEF)
 		REPORT=$(@D)/timing_$$mode.txt $(CORNER_LIBS) $(PNR_EXE) -exit flow/final_timing.tcl \
 			> $(@D)/timing_$$mode.log 2>&1 || { tail -20 $(@D)/timing_$$mode.log; exit 1; }; \
 	done
-	ODB_FILE=$(@D)/$(DESIGN).odb DEF_FILE=$@ $(PNR_EXE) -exit flow/write_def.tcl > $(@D)/write_def.log 2>&1
+	$(WRITE_DEF)
 
 # insertion delay, skew, macro advance and port registers of the built tree
 clocks: $(CTS_DEF) scripts/clock_report.tcl
