@@ -19,6 +19,8 @@ PLATFORM = Path(os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")
 LIBRARY_GROUPS = ["INVBUF_{}_SS_nldm_220122.lib.gz", "SIMPLE_{}_SS_nldm_211120.lib.gz", "AO_{}_SS_nldm_211120.lib.gz",
                   "OA_{}_SS_nldm_211120.lib.gz", "SEQ_{}_SS_nldm_220123.lib"]
 THRESHOLDS = ["LVT", "SLVT", "RVT"]
+RESET_ROUNDS = 4
+COPY = re.compile(r"^\s*\w+\s+\\?\S+_clone\d+\s*\(", re.M)
 SCAN_ENABLE = "scan_en"
 SCAN_OUTPUT = "scan_out"
 
@@ -106,6 +108,15 @@ def run(arguments):
         shutil.copyfile(netlist, candidate)
     if arguments.scan:
         drop_output(candidate, top, SCAN_OUTPUT)
+    if arguments.merge_copies:
+        unmerged = work / "unmerged.v"
+        candidate.replace(unmerged)
+        merged = subprocess.run([sys.executable, str(ROOT / "scripts" / "merge_clones.py"), str(unmerged), str(candidate)],
+                                capture_output=True, text=True)
+        (work / "merge.log").write_text(merged.stdout + merged.stderr)
+        if merged.returncode != 0 or not candidate.is_file():
+            raise Stop(f"register copies not merged: {last_line(work / 'merge.log')}")
+        print(f"eqcheck: {last_line(work / 'merge.log')}")
     shutil.copytree(stages, inputs / "stages")
 
     # reference
@@ -152,6 +163,16 @@ def run(arguments):
         job.append("control_rule: off")
     if arguments.scan:
         job.append(f"constants: {{{SCAN_ENABLE}: 0}}")
+    # A copy of a broadcast register shares its register's D and clock, so the two hold the same
+    # value after one tick of the gated clock, which the core reset opens. A netlist that still holds
+    # copies is therefore proved from a reset held for some rounds of every clock, and one without
+    # from any power-up state.
+    copies = len(COPY.findall(candidate.read_text()))
+    if copies:
+        resets = [design["reset"]] + design.get("more_resets", [])
+        levels = ", ".join(f"{reset['port']}: {0 if reset['active'] == 'low' else 1}" for reset in resets)
+        job += [f"reset: {{{levels}}}", f"reset_cycles: {RESET_ROUNDS}", "settle_on: each_clock"]
+        print(f"eqcheck: {copies} register copies in the netlist, so the proof starts from a reset")
     (work / "job.yaml").write_text("\n".join(job) + "\n")
 
     # proof
@@ -201,6 +222,8 @@ def main():
     parser.add_argument("--wall", type=int, default=1800, help="budget in seconds")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--bad", metavar="SCRIPT", help="change the netlist by SCRIPT IN OUT and expect a difference")
+    parser.add_argument("--merge-copies", action="store_true",
+                        help="replace each register copy by a buffer from its register before the proof")
     arguments = parser.parse_args()
     if arguments.name is None:
         arguments.name = "bad" if arguments.bad else "scan" if arguments.scan else "synth"
