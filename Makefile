@@ -31,7 +31,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	-o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
 FLOOR_FILES := flow/config.mk flow/write_def.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/check_grid.tcl \
 	flow/taps.tcl flow/pdn.tcl
-PLACE_FILES := flow/config.mk flow/write_def.tcl flow/scan_stitch.tcl flow/place_timing.tcl
+PLACE_FILES := flow/config.mk flow/write_def.tcl flow/clone_broadcast.tcl flow/scan_stitch.tcl flow/place_timing.tcl
 CTS_FILES   := flow/config.mk flow/write_def.tcl flow/clock_prepare.tcl flow/clock_finish.tcl $(CONSTRAINTS)
 GRT_FILES   := flow/config.mk flow/write_def.tcl flow/route_prepare.tcl
 ROUTE_FILES := flow/config.mk flow/write_def.tcl flow/route_finish.tcl
@@ -99,6 +99,7 @@ $(PLACE_DEF): $(BUILD)/stamps/place $(FLOOR_DEF)
 	$(call TIMED,place) $(ORFS) place
 	cp $(ORFS_RESULTS)/3_place.odb $(@D)/$(DESIGN).odb
 	cp $(ORFS_WORK)/reports/asap7/$(DESIGN)/base/place_timing.txt $(@D)/timing.txt
+	cp $(ORFS_RESULTS)/clones.tsv $(@D)/clones.tsv
 	$(WRITE_DEF)
 
 # clock tree, with timing repaired after the constraints are read again on the built tree
@@ -218,15 +219,35 @@ ci_function:
 	$(FOUR_STATE)
 	$(FOUR_STATE) --patch tests/cases/four_state_bad/lost_valid_reset.patch
 
-ci_flow: final check_floorplan check_floorplan_bad check_vt check_vt_bad check_route check_route_bad
+ci_flow: final check_floorplan check_floorplan_bad check_vt check_vt_bad check_route check_route_bad check_clones check_clones_bad
 	signoff run signoff/$(DESIGN).toml --early $(PLACE_DEF) --out $(CI_OUT)/early -j $(THREADS)
 	cat $(BUILD)/times.txt
 
 ci_checks: final
-	$(EQUIV_CHECK) --scan $(BUILD)/final/$(DESIGN).v $(BUILD)/synth/stages
+	$(EQUIV_CHECK) --scan --merge-copies $(BUILD)/final/$(DESIGN).v $(BUILD)/synth/stages
 	$(EQUIV_CHECK) --bad tests/cases/eqcheck_bad/change_gate.py $(NETLIST) $(BUILD)/synth/stages
+	$(EQUIV_CHECK) --scan --merge-copies --bad tests/cases/eqcheck_bad/cross_copy.py --name bad_copy \
+		$(BUILD)/final/$(DESIGN).v $(BUILD)/synth/stages
 	$(SCAN_SHIFT) --db $(BUILD)/final/$(DESIGN).odb
 	$(SCAN_SHIFT) --db $(BUILD)/final/$(DESIGN).odb --broken cut
+
+# every register copy of the final netlist traced to its register and the RTL, and a hand-written
+# bad case that must fail on each kind of fault in it
+CLONES_BAD_ITEMS := 'D from depth_0' 'clock from ring_clk' 'does not match SDFHx1' 'bcast_nz is assigned in no clocked block' \
+	'has no bit 9' 'drives no logic' \
+	'register clock from clk through root_gate' 'copy of a register that the list does not hold'
+
+.PHONY: check_clones check_clones_bad
+check_clones: $(FINAL_DEF)
+	$(PYTHON) scripts/check_clones.py $(BUILD)/place/clones.tsv $(BUILD)/final/$(DESIGN).v
+
+check_clones_bad:
+	@mkdir -p $(BUILD)
+	! $(PYTHON) scripts/check_clones.py tests/cases/clones_bad/clones.tsv tests/cases/clones_bad/render_engine.v \
+		> $(BUILD)/check_clones_bad.txt 2>&1
+	@for item in $(CLONES_BAD_ITEMS); do \
+		grep -q "$$item" $(BUILD)/check_clones_bad.txt || { echo "check_clones_bad: '$$item' was not found"; exit 1; }; \
+	done
 
 # threshold mix of the placed block, and a case over the limit that must fail
 check_vt: $(PLACE_DEF)
@@ -247,7 +268,7 @@ idle_power_bad: $(FINAL_DEF)
 
 # whole sign-off of the final block, then the project's own checks; every step runs and any failure fails the target
 SIGNOFF_OUT := build/signoff/$(DESIGN)
-OWN_CHECKS  := check_floorplan check_vt check_route clocks idle_power check_views ci_checks
+OWN_CHECKS  := check_floorplan check_vt check_route check_clones clocks idle_power check_views ci_checks
 
 .PHONY: signoff idle_power idle_power_bad
 signoff: final views

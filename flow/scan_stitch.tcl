@@ -1,3 +1,6 @@
+# The broadcast registers are copied near their loads first, so that the copies join the chains.
+source [file join [file dirname [info script]] clone_broadcast.tcl]
+
 # Scan flops are stitched by location after the first global placement: chains 0 to 14 take the
 # flops of clk, in columns across the die, and chain 15 those of ring_clk. Each chain runs up one half
 # of its column and back down the other, so that both ends lie near the scan ports on the south edge.

@@ -7,7 +7,12 @@ VIEW_FILES   := tools/views.sh scripts/views_abstract.tcl scripts/physical_maste
 VIEW_OUTPUTS := $(foreach suffix,.lef .v .spef .gds _ss.lib _ff.lib _func.sdc _shift.sdc,$(VIEWS)/$(DESIGN)$(suffix))
 
 .PHONY: views check_views check_views_bad
-views: $(VIEW_OUTPUTS)
+views: $(VIEW_OUTPUTS) $(VIEWS)/$(DESIGN)_clones.tsv
+
+# the clone list: each register copy that placement made, with its register and loads
+$(VIEWS)/$(DESIGN)_clones.tsv: $(PLACE_DEF)
+	@mkdir -p $(@D)
+	cp $(BUILD)/place/clones.tsv $@
 
 $(VIEWS)/stamps/views: $(FINAL_DEF) FORCE
 	$(call stamp,$(VIEW_INPUTS) $(VIEW_FILES),$(VIEW_THREADS))

@@ -1,4 +1,11 @@
 #!/usr/bin/env python3
+"""Trace every register copy of a netlist to its register and to the RTL.
+
+Each copy in the clone list must be named after its register instance, have the register's cell
+function, D source and clock source (through the same clock gates), and drive logic; the register
+must be a signal assigned in a clocked block of the RTL; and every copy in the netlist must be listed.
+"""
+
 import argparse
 import json
 import re
@@ -74,20 +81,23 @@ class Netlist:
             net = self.pin(driver[0], "A")
         return f"{net} inverted" if inverted % 2 else net
 
-    # the clock port of a flop through the tree and its gates, marked if the tree inverts it
+    # the clock port of a flop through the tree, with the clock gates passed, marked if the tree inverts it
     def clock(self, name):
         net = self.pin(name, "CLK")
         inverted = 0
+        gates = []
         for _ in range(64):
             if net is None:
                 return None
             if net in self.inputs:
-                return f"{net} inverted" if inverted % 2 else net
+                source = f"{net} inverted" if inverted % 2 else net
+                return f"{source} through {', '.join(gates)}" if gates else source
             driver = self.drivers.get(net)
             if driver is None:
                 return None
             master = self.cells[driver[0]][0]
             if master.startswith(CLOCK_GATE):
+                gates.append(driver[0])
                 net = self.pin(driver[0], "CLK")
             elif master.startswith(BUFFERS + INVERTERS):
                 inverted += master.startswith(INVERTERS)

@@ -1,11 +1,13 @@
 module render_engine (clk,
     ring_clk,
     scan_en,
-    tile_tvalid);
+    tile_tvalid,
+    tile_tlast);
   input clk;
   input ring_clk;
   input scan_en;
   output tile_tvalid;
+  output tile_tlast;
 
   wire clk_leaf_0;
   wire clk_leaf_1;
@@ -25,6 +27,9 @@ module render_engine (clk,
   wire column_0_spare;
   wire sum_0;
   wire sum_1;
+  wire clk_gated;
+  wire negative_0;
+  wire negative_0_copy;
 
   BUFx4_ASAP7_75t_R clkbuf_0 (.A(clk),
     .Y(clk_leaf_0));
@@ -86,4 +91,21 @@ module render_engine (clk,
     .C(column_0_out),
     .D(column_0_copy),
     .Y(tile_tvalid));
+  ICGx1_ASAP7_75t_R root_gate (.CLK(clk),
+    .ENA(depth_1),
+    .SE(scan_en),
+    .GCLK(clk_gated));
+  SDFHx1_ASAP7_75t_R \u_lanes.scale_depth_negative[0]$_DFFE_PP_  (.CLK(clk_gated),
+    .QN(negative_0),
+    .D(depth_0),
+    .SE(scan_en),
+    .SI(depth_1));
+  SDFHx1_ASAP7_75t_R \u_lanes.scale_depth_negative[0]$_DFFE_PP__clone1  (.CLK(clk_leaf_1),
+    .QN(negative_0_copy),
+    .D(depth_0),
+    .SE(scan_en),
+    .SI(depth_1));
+  AND2x2_ASAP7_75t_R _4_ (.A(negative_0),
+    .B(negative_0_copy),
+    .Y(tile_tlast));
 endmodule
