@@ -261,6 +261,24 @@ enters interpolation 2. Each set is loaded from the one before it, so two
 edges in the pipeline never see each other's fields. Layer, buffer and
 tile end travel with the segment.
 
+The broadcast registers of the issue stage (normal, offset, depth, row and
+column) and of the lane array (table row and the two depth copies) feed
+every lane, across the width of the bank rows. After the first global
+placement, each such register whose loads spread over more than 24 um and
+whose worst path comes within a tenth of the period of failing gets up to
+three copies, one for each region of its loads, each placed at the centre of
+its region. A copy takes its register's D net and clock, so the latency is
+unchanged, and it joins a scan chain like any other flop. The core reset
+opens the root clock gate, so from the first gated edge of a reset on a copy
+holds its register's value, and the bank clear then runs the clock for 128
+more cycles before the first edge is taken. The placement writes the clone
+list, which names each copy with its register and RTL signal and goes with
+the hand-off views. A check traces every copy of the final netlist to its
+register and to the RTL, and the equivalence proof of a netlist with copies
+starts from a reset held for four rounds of both clocks. Scan shift loads a
+copy and its register independently, so a core reset follows a scan test
+before rendering, as after power-up.
+
 The latency of 12 stages is fixed. The requirement allows 15, set by the
 accumulator's hazard window, and an RTL assertion holds every segment to
 that bound.
