@@ -249,9 +249,9 @@ check_clones_bad:
 		grep -q "$$item" $(BUILD)/check_clones_bad.txt || { echo "check_clones_bad: '$$item' was not found"; exit 1; }; \
 	done
 
-# threshold mix of the placed block, and a case over the limit that must fail
-check_vt: $(PLACE_DEF)
-	$(PYTHON) scripts/check_vt.py $(PLACE_DEF)
+# threshold mix of the final block, and a case over the limit that must fail
+check_vt: $(FINAL_DEF)
+	$(PYTHON) scripts/check_vt.py $(FINAL_DEF)
 
 check_vt_bad:
 	! $(PYTHON) scripts/check_vt.py tests/cases/vt_bad/render_engine.def
