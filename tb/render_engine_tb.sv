@@ -18,6 +18,9 @@ module render_engine_tb;
     localparam real SKEW_NS        = 0.010;
     localparam real RING_PERIOD_NS = 10.0;
 
+    // long enough that the core half is still busy well after the ring half's two settle cycles
+    localparam real SLOW_PERIOD_NS = 100.0;
+
     localparam logic [1:0] OP_READ  = 2'b00;
     localparam logic [1:0] OP_WRITE = 2'b01;
 
@@ -767,12 +770,15 @@ module render_engine_tb;
             endcase
 
             // a core register's response leaves within 8 ring cycles, later only by the slots that other words take
+            // and, with the core clock slowed down, by up to eight of its cycles, as a request taken while the one
+            // before it closes waits for the rest of that handshake
             if (ring_crossing_busy) begin
                 ring_crossing_age++;
                 if (slot_taken) begin
                     ring_crossing_blocked++;
                 end
-                if (ring_crossing_age - ring_crossing_blocked == 10 && ring_crossing_core_resets == core_reset_events) begin
+                if (ring_crossing_age - ring_crossing_blocked == 10 + $rtoi(8.0 * clk_period_ns / RING_PERIOD_NS)
+                    && ring_crossing_core_resets == core_reset_events) begin
                     fail($sformatf("core register request %h still unanswered %0d ring cycles after it was taken",
                                    ring_crossing_request, ring_crossing_age - 1));
                 end
@@ -1496,6 +1502,133 @@ module render_engine_tb;
         check_counters();
     endtask
 
+    // a commit that a ring reset drops in the core domain keeps the core half busy for several of its cycles, and
+    // the crossing must refuse every request for the node until the core half is idle again
+    task automatic test_slow_core();
+        real         normal_period_ns;
+        real         reset_ns;
+        real         sent_ns;
+        logic [1:0]  status;
+        logic [31:0] value;
+        logic [31:0] edges_kept;
+        logic [47:0] request;
+        logic [47:0] word;
+        bit          lost;
+        bit          at_once;
+        bit          clear;
+        int          angle;
+        int          clears_sent;
+        int          clears_refused;
+        int          reads_refused;
+
+        load_case("single_edge");
+        load_table();
+        clear_counters();
+        step = "tile before the ring reset";
+        stream_settings(0, 1, 100, 0);
+        run_tiles(0, tile_count - 1);
+        settle();
+        edges_kept = 32'(edges_accepted);
+        expect_register(REG_EDGES, edges_kept, "EDGES before the ring reset");
+
+        // switched just after a rising edge, where neither the clock process nor the core loop has a wait
+        // still to time from the period
+        step = "slow core clock";
+        normal_period_ns = clk_period_ns;
+        @(posedge clk);
+        clk_period_ns = SLOW_PERIOD_NS;
+        wait_core_cycles(2);
+
+        // the staged row is the table's own, so the table is the same whether the dropped commit takes effect or not
+        step = "ring reset with a commit in the core domain";
+        angle = int'(edge_records[0][85:80]);
+        stage_row(angle, 1'b0);
+        fork
+            begin
+                ring_access(OP_WRITE, REG_TABLE_COMMIT, {next_random(STREAM_TEST)[31:6], 6'(angle)}, status, value, lost);
+            end
+            begin
+                // three core edges after the node takes it, the commit has passed the synchronizer and started,
+                // and its four row writes are still ahead
+                wait (ring_request_pending);
+                wait (!ring_request_pending);
+                @(posedge ring_clk);
+                wait_core_cycles(2);
+                core_phase_delay();
+                ring_reset_assert();
+                reset_ns = $realtime;
+                wait_ring_cycles(2);
+                ring_phase_delay();
+                ring_reset_release();
+            end
+        join
+        if (!lost) begin
+            fail($sformatf("commit caught by a ring reset answered status %b, expected no response", status));
+        end
+
+        // clears sent while the commit still has its row writes ahead must be refused, then reads of EDGES
+        // poll until the crossing has settled
+        step = "requests while the crossing settles";
+        wait_ring_cycles(3);
+        clears_sent    = 0;
+        clears_refused = 0;
+        reads_refused  = 0;
+        forever begin
+            sent_ns = $realtime;
+            clear   = sent_ns < reset_ns + 4.0 * clk_period_ns;
+            if (clear) begin
+                request = request_word(OP_WRITE, REG_COUNTER_CONTROL, next_random(STREAM_TEST) | 32'h1);
+                clears_sent++;
+            end else begin
+                request = request_word(OP_READ, REG_EDGES, next_random(STREAM_TEST));
+            end
+            ring_send(request);
+            ring_wait_response(request, word, lost, at_once);
+            if (lost) begin
+                fail($sformatf("request %h after the ring reset got no response", request));
+                break;
+            end
+            if (word[41:40] === ABORTED && at_once) begin
+                if (clear) begin
+                    clears_refused++;
+                end else begin
+                    reads_refused++;
+                end
+            end else if (clear) begin
+                fail($sformatf("clear of the counters sent %0.1f ns after the ring reset, with the dropped commit still in the core domain, answered status %b %s, expected status 10 at once",
+                               sent_ns - reset_ns, word[41:40], at_once ? "at once" : $sformatf("after %0.1f ns", $realtime - sent_ns)));
+            end else begin
+                if (word[41:40] !== DONE || word[31:0] !== edges_kept) begin
+                    fail($sformatf("first read of EDGES after the crossing settled answered status %b data %0d, expected status 00 data %0d",
+                                   word[41:40], word[31:0], edges_kept));
+                end
+                break;
+            end
+            if ($realtime > reset_ns + 20.0 * clk_period_ns) begin
+                fail($sformatf("crossing still refuses requests %0.1f ns after the ring reset", $realtime - reset_ns));
+                break;
+            end
+        end
+        note($sformatf("first read executed %0.1f ns after the ring reset, %0d of %0d clears and %0d reads refused before it",
+                       $realtime - reset_ns, clears_refused, clears_sent, reads_refused));
+        if (clears_sent < 3) begin
+            fail($sformatf("only %0d clears were sent within four core cycles of the ring reset", clears_sent));
+        end
+
+        // a request after settling executes once
+        step = "requests once the crossing has settled";
+        clear_counters();
+        expect_register(REG_EDGES, 32'h0, "EDGES after a clear that followed the ring reset");
+        check_stage_kept();
+
+        step = "tile after the ring reset";
+        @(posedge clk);
+        clk_period_ns = normal_period_ns;
+        run_tiles(0, tile_count - 1);
+        settle();
+        check_counters();
+    endtask
+
     task automatic test_ring();
         logic [1:0]  status;
         logic [31:0] value;
@@ -1872,6 +2005,7 @@ module render_engine_tb;
             "wake":         test_wake();
             "core_reset":   test_core_reset();
             "ring_reset":   test_ring_reset();
+            "slow_core":    test_slow_core();
             "ring":         test_ring();
             "backpressure": test_backpressure();
             "workload":     test_workload();
