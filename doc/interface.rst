@@ -281,6 +281,9 @@ leaves in the first cycle after the core has answered in which no forwarded
 word or other response takes the output. With the core clock running, that is
 within 8 ring cycles of the request. The crossing settles for up to four ring
 cycles after a request aborted by a core reset, and after a ring reset ends.
+These bounds hold with the core clock at 680 ps. With a slower core clock the
+crossing settles until the core half has finished the request that the reset
+dropped, since a ring reset does not stop it.
 
 Ring master
 ~~~~~~~~~~~

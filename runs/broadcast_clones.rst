@@ -1,18 +1,23 @@
 Broadcast register copies
 =========================
 
-The specification asks for the broadcast registers to be cloned from placed
-timing, each copy traced to its RTL register, with the latency kept. A
-placement step (commit ``0ecd43f``, ``flow/clone_broadcast.tcl``) copied every
+The broadcast registers are copied after the first global placement
+(``flow/clone_broadcast.tcl``, sourced ahead of the scan stitching). Every
 register of the issue-stage set, the clamp row and the scaling depth whose
-loads spread over more than 24 um and whose worst path lay within 10% of the
-period, one copy for each region of loads, placed at the region's centre
-before the scan stitching. A check (``scripts/check_clones.py``, commit
-``62b7fb0``) traced every copy to its register through the netlist.
+loads spread over more than 24 um and whose worst path lies within 10% of the
+period gets one copy for each further region of loads, at most three, placed
+at the region's centre. A copy takes its register's D net and clock, so the
+latency is unchanged. The placement writes the clone list
+(``build/flow/place/clones.tsv``, also ``build/views/render_engine_clones.tsv``).
 
-On the placement of this block it copied 29 or 30 registers (the 24 scaling
-depth digits three times each, and a few ``issue_row`` and ``issue_column``
-bits), 79 to 81 copies. Four placements with different seeds were compared:
+Timing
+------
+
+On the placement of this block 29 of the 641 broadcast registers qualify (the
+24 scaling depth digits, six ``issue_column`` bits and two ``issue_row``
+bits), which gives 80 copies, each with an inverter for its loads of the other
+polarity. Four earlier placements with different seeds were compared without
+and with copies:
 
 .. list-table::
    :header-rows: 1
@@ -33,18 +38,70 @@ bits), 79 to 81 copies. Four placements with different seeds were compared:
      - +15.1
      - +11.6
 
-The copies cut the wire of their output trees by 11% but lengthened the
-shared D nets by about as much, and no worst path started at a broadcast
-register in either case. The routed block with copies met 680 ps (+11.9 ps
-at SS, hold +10.1 ps at FF in the flow's timing), and the clone check passed
-(80 copies of 29 registers, 0 faults).
+The copies cut the wire of their output trees by 11% but lengthen the shared
+D nets by about as much, and no worst path started at a broadcast register in
+either case. On the current flow the routed block reads +12.9 ps at SS and
++10.0 ps hold at FF in the flow's own timing with copies, against +14.5 and
++9.7 without. The whole sign-off run on the block with copies passes (see the
+whole sign-off record).
 
-The equivalence proof of that routed netlist against the RTL did not finish.
-In replace mode it stopped after 1,269 s with no relation found, and in reset
-mode with coupled power-up values after 549 s, both without an answer. The
-copies have no reset and sit behind the root clock gate, so a copy and its
-register are equal only once an edge has loaded both.
+Equivalence
+-----------
 
-The copies were taken out of the flow. The requirement stays open in
-``signoff/pending`` under ``render_engine_own:broadcast_clones``, with this
-record as its reason.
+A copy and its register hold the same value only once a gated clock edge has
+loaded both. The core reset opens the root clock gate, so that happens during
+any reset, but a proof from an arbitrary power-up state cannot use it. The
+direct proof of the routed netlist against the RTL therefore ended without an
+answer in every form that was tried:
+
+.. list-table::
+   :header-rows: 1
+
+   * - proof of the netlist with copies
+     - result
+   * - any power-up state (mode replace)
+     - no answer after 1,269 s, no relation found
+   * - reset held, unreset registers coupled (mode reset)
+     - no answer after 549 s; the reset counted no clock tick, since two clocks were named
+   * - reset held for four rounds of both clocks (mode replace)
+     - no answer after 1,296 s, no relation found
+   * - the same, registers that no reset sets chosen after the reset
+     - no answer after 1,237 s, no relation found
+   * - netlist with copies against the merged netlist below, four reset rounds
+     - no answer after 558 s, no relation found
+   * - the same, registers that no reset sets chosen after the reset
+     - no answer after 881 s, no relation found
+
+Each of the last four ended with the same diagnosis::
+
+    diagnosis: no trace: no run was found that reaches a case in which the
+    designs part; 130 registers of the golden stayed unknown
+
+A small netlist with one gated register and one copy was proved equal in
+replace mode once the reset was held for ticks of the clock, and with two
+clocks only when the ticks were counted as rounds of every clock.
+
+The proof now runs in two parts. ``scripts/merge_clones.py`` replaces each
+flip-flop named ``REGISTER_cloneN`` by a buffer from ``REGISTER``, and the
+merged netlist is proved equal to the RTL from any power-up state, as before
+(2,787 points, 28 s). The clone check (``scripts/check_clones.py``) shows for
+every copy that its D is its register's D net, through buffers of equal
+parity, and that its clock comes from the same port through the same clock
+gates, so that it holds its register's value from the first gated edge of a
+reset on. With both, the netlist with copies equals the RTL after a reset.
+The second part is a structural check, not a proof by the equivalence tool,
+so the item stays open in ``signoff/pending`` as ``clone_proof``.
+
+Both parts were seen to fail. A netlist in which one copy is renamed after the
+neighbouring bit of its vector is found different by the proof of the merged
+netlist::
+
+    eqcheck: the changed netlist differs as it should, the designs differ at
+    u_buffers.g_bank[5].u_bank.u_macro.wdata_in[12] in frame 336
+
+and the clone check's bad case (a wrong D, a clock from the ring clock, a copy
+on the ungated branch, another cell, registers missing from the RTL and an
+unlisted copy) fails on every fault in it.
+
+The sign-off command's own equivalence and RTL checks accept the netlist with
+copies (8,624 registers' next states proved equal to the synthesized netlist).
