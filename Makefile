@@ -225,8 +225,8 @@ ci_flow: final check_floorplan check_floorplan_bad check_vt check_vt_bad check_r
 
 ci_checks: final
 	$(EQUIV_CHECK) --scan --merge-copies $(BUILD)/final/$(DESIGN).v $(BUILD)/synth/stages
-	$(EQUIV_CHECK) --bad tests/cases/eqcheck_bad/change_gate.py $(NETLIST) $(BUILD)/synth/stages
-	$(EQUIV_CHECK) --scan --merge-copies --bad tests/cases/eqcheck_bad/cross_copy.py --name bad_copy \
+	$(EQUIV_CHECK) --bad tests/cases/equivalence_bad/change_gate.py $(NETLIST) $(BUILD)/synth/stages
+	$(EQUIV_CHECK) --scan --merge-copies --bad tests/cases/equivalence_bad/cross_copy.py --name bad_copy \
 		$(BUILD)/final/$(DESIGN).v $(BUILD)/synth/stages
 	$(SCAN_SHIFT) --db $(BUILD)/final/$(DESIGN).odb
 	$(SCAN_SHIFT) --db $(BUILD)/final/$(DESIGN).odb --broken cut

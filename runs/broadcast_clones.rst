@@ -72,10 +72,9 @@ answer in every form that was tried:
    * - the same, registers that no reset sets chosen after the reset
      - no answer after 881 s, no relation found
 
-Each of the last four ended with the same diagnosis::
-
-    diagnosis: no trace: no run was found that reaches a case in which the
-    designs part; 130 registers of the golden stayed unknown
+Each of the last four ended with the same diagnosis: no run was found on
+which the designs differ, and 130 registers of the reference stayed unknown.
+The tool's own lines are in the tools notes.
 
 A small netlist with one gated register and one copy was proved equal in
 replace mode once the reset was held for ticks of the clock, and with two
@@ -94,12 +93,8 @@ so the item stays open in ``signoff/pending`` as ``clone_proof``.
 
 Both parts were seen to fail. A netlist in which one copy is renamed after the
 neighbouring bit of its vector is found different by the proof of the merged
-netlist::
-
-    eqcheck: the changed netlist differs as it should, the designs differ at
-    u_buffers.g_bank[5].u_bank.u_macro.wdata_in[12] in frame 336
-
-and the clone check's bad case (a wrong D, a clock from the ring clock, a copy
+netlist, at the write data of bank 5 (``wdata_in[12]``) in frame 336, and the
+clone check's bad case (a wrong D, a clock from the ring clock, a copy
 on the ungated branch, another cell, registers missing from the RTL and an
 unlisted copy) fails on every fault in it.
 
