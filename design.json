@@ -73,8 +73,7 @@
       "+test=ring_reset +seed=9",
       "+test=ring +seed=10",
       "+test=backpressure +seed=11",
-      "+test=workload +seed=12",
-      "+test=slow_core +seed=13"
+      "+test=workload +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

@@ -2004,7 +2004,10 @@ module render_engine_tb;
             "table_commit": test_table_commit();
             "wake":         test_wake();
             "core_reset":   test_core_reset();
-            "ring_reset":   test_ring_reset();
+            "ring_reset": begin
+                test_ring_reset();
+                test_slow_core();
+            end
             "slow_core":    test_slow_core();
             "ring":         test_ring();
             "backpressure": test_backpressure();
