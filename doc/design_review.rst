@@ -241,7 +241,7 @@ The run column names the testbench or flow run that covers each finding.
 .. |run-R8| replace:: bench run ``test=clamp``; model unit tests (``tests/test_model.py``)
 .. |run-R9| replace:: bench runs ``test=core_reset`` and ``test=ring_reset``, with the port assertions of every run
 .. |run-R10| replace:: bench run ``test=overlap``; routed timing at SS through the regfile read data (runs, routed block)
-.. |run-R11| replace:: sign-off clocks check on the routed block: port registers within 25.1 ps of the mean, limit 34 ps (runs, whole sign-off runs)
+.. |run-R11| replace:: sign-off clocks check on the routed block: port registers within 20.8 ps of the mean, limit 34 ps (runs, whole sign-off runs)
 .. |run-R12| replace:: global route with 3 edges one track over derated capacity, and 1,903 hold buffers of which 7 at macro inputs (runs, global route and routed block)
 .. |run-N1| replace:: open, listed in ``signoff/pending`` as ``band_rule``
 .. |run-N2| replace:: bench run ``test=backpressure`` (holds until both buffers fill, then the next tile waits)

@@ -663,7 +663,8 @@ because the register files' Liberty gives them 8.1 mW each where the
 estimate below has 1.5 mW, and sign-off adds ``power.macro_mw`` to the
 Liberty's power. The current of a bank row then runs along the M6 straps to
 M7 straps up to 10.8 um away. Halving the M6 and M7 pitches and widening the
-mesh brought the drop to 2.35% at the same power (runs, whole sign-off
+mesh brought the drop to 2.35% at the same power, and the block with the
+broadcast register copies reads 2.54% at 201.4 mW (runs, whole sign-off
 runs). Bumps on a finer lattice did not help: 30 um and 25 um pitches left
 4.4% and 4.7%.
 

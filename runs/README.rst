@@ -216,3 +216,30 @@ on global routes in parentheses. Each row names its record.
      - 0
      - 14,139
      - signoff_whole.rst
+   * - broadcast register copies, four placement seeds (copy of the flow)
+     - placement
+     - +11.2 to +13.6 (+12.0 to +15.1 without)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - broadcast_clones.rst
+   * - routed block with 80 copies of 29 broadcast registers
+     - final
+     - +12.9 (flow)
+     - 0
+     - +10.0 at FF (flow)
+     - n/a
+     - 0
+     - n/a
+     - broadcast_clones.rst
+   * - whole sign-off with the copies (recorded)
+     - sign-off, PASS
+     - +17.4
+     - 0
+     - +9.9 at FF, +20.9 at SS
+     - n/a
+     - 0
+     - 14,217
+     - signoff_whole.rst

@@ -46,6 +46,35 @@ The three survivors are listed below. None changes a port value in any run.
   fault as an open gate.
 - ``u_crossing.u_core_idle_sync.sync_stage1`` stuck at 1: the ring half would
   start a new request without waiting for the core half to finish an aborted
-  one. No run of the bench places a second request inside that window; a
-  directed test is still missing.
+  one. No run of the bench placed a second request inside that window.
 - The read enable of bank 8 stuck on: reads that no output uses.
+
+The second survivor now has a directed test. At the end of ``test=ring_reset``
+the core clock slows to 100 ns, a ring reset drops a table commit in the core
+domain, and every request for the node sent while the commit still runs must
+be refused with status 10 and leave the counters alone. With the synchronizer
+held at idle the ring half answers the first such request with status 00 from
+the commit's acknowledge and never executes it. The whole sign-off run that
+followed drew the same mutants:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - lines
+     - branches
+     - mutants, all
+     - mutants, control
+   * - before the directed test
+     - 99.8%
+     - 99.6%
+     - 93.3% (28 of 30)
+     - 95.0% (19 of 20)
+   * - after
+     - 100.0%
+     - 99.8%
+     - 96.7% (29 of 30)
+     - 95.0% (19 of 20)
+
+The root gate's test enable and bank 8's read enable remain, for the reasons
+above.

@@ -5,16 +5,16 @@ render_engine,bench_idle_start_ns,26140.9
 render_engine,bench_load_end_ns,25380
 render_engine,bench_load_start_ns,24792.5
 render_engine,bench_pixels_per_cycle,10.907
-render_engine,cell_area_um2,8240.43
+render_engine,cell_area_um2,8318.5
 render_engine,core_area_um2,20556
 render_engine,die_area_um2,21849.8
 render_engine,excepted_endpoints,864
 render_engine,exceptions,8
-render_engine,hold_slack_ns,0.00904
+render_engine,hold_slack_ns,0.009864
 render_engine,max_delays_ns,0.68
 render_engine,period_ns,0.68
-render_engine,power_mw,200.806
-render_engine,setup_slack_ns,0.017689
+render_engine,power_mw,201.423
+render_engine,setup_slack_ns,0.017428
 render_engine,synth_cells,46975
-render_engine,timed_endpoints,39312
-render_engine,wire_length_um,427470
+render_engine,timed_endpoints,39632
+render_engine,wire_length_um,429963

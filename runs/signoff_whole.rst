@@ -105,3 +105,21 @@ The fourth whole run, on the rebuilt block with the denser grid
 
 with setup +17.7 ps at SS, hold +9.0 ps at FF, port registers 25.1 ps from
 the mean, and a static drop of 2.35% (16.5 mV) at 200.8 mW.
+
+Two more whole runs were made on the block with the broadcast register copies
+(80 copies of 29 registers). The first failed one item, because the directed
+test of the crossing's idle synchronizer had been added as a 13th bench run::
+
+    FAIL  design       13 of 14 items passed
+            fail bench/runs: 13 runs (at most 12)
+
+The test was moved to the end of ``test=ring_reset``. The second of these
+whole runs (``--record``, at commit ``0f14326``) then gave::
+
+    SIGNOFF PASS render_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with setup +17.4 ps at SS, hold +9.9 ps at FF, port registers 20.8 ps from
+the mean, a static drop of 2.54% (17.8 mV) at 201.4 mW, 53,763 placed cells,
+and mutants at 96.7% and 95%. The sign-off command's equivalence check proved
+all 8,624 registers' next states of the netlist with copies equal to the
+synthesized netlist.
