@@ -219,7 +219,8 @@ ci_function:
 	$(FOUR_STATE)
 	$(FOUR_STATE) --patch tests/cases/four_state_bad/lost_valid_reset.patch
 
-ci_flow: final check_floorplan check_floorplan_bad check_vt check_vt_bad check_route check_route_bad check_clones check_clones_bad
+ci_flow: final check_floorplan check_floorplan_bad check_vt check_vt_bad check_route check_route_bad check_clones check_clones_bad \
+	clone_proof clone_proof_bad
 	signoff run signoff/$(DESIGN).toml --early $(PLACE_DEF) --out $(CI_OUT)/early -j $(THREADS)
 	cat $(BUILD)/times.txt
 
@@ -249,6 +250,21 @@ check_clones_bad:
 		grep -q "$$item" $(BUILD)/check_clones_bad.txt || { echo "check_clones_bad: '$$item' was not found"; exit 1; }; \
 	done
 
+# every register copy proved to hold its register's value, and two bad copies that the proof must catch
+CELL_LIBS = CELL_LIBRARIES="$$($(ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p' | tr ' ' '\n' \
+	| grep -v -F $(foreach lib,$(MACRO_LIBS),-e $(lib)) | tr '\n' ' ')"
+CLONE_BAD := cross_copy regate_copy
+
+.PHONY: clone_proof clone_proof_bad
+clone_proof: $(FINAL_DEF)
+	$(CELL_LIBS) $(PYTHON) scripts/clone_proof.py $(BUILD)/final/$(DESIGN).v --out $(BUILD)/clone_proof/final
+
+clone_proof_bad: $(FINAL_DEF)
+	for case in $(CLONE_BAD); do \
+		$(CELL_LIBS) $(PYTHON) scripts/clone_proof.py $(BUILD)/final/$(DESIGN).v --out $(BUILD)/clone_proof/$$case \
+			--bad tests/cases/equivalence_bad/$$case.py || exit 1; \
+	done
+
 # threshold mix of the final block, and a case over the limit that must fail
 check_vt: $(FINAL_DEF)
 	$(PYTHON) scripts/check_vt.py $(FINAL_DEF)
@@ -268,7 +284,7 @@ idle_power_bad: $(FINAL_DEF)
 
 # whole sign-off of the final block, then the project's own checks; every step runs and any failure fails the target
 SIGNOFF_OUT := build/signoff/$(DESIGN)
-OWN_CHECKS  := check_floorplan check_vt check_route check_clones clocks idle_power check_views ci_checks
+OWN_CHECKS  := check_floorplan check_vt check_route check_clones clone_proof clocks idle_power check_views ci_checks
 
 .PHONY: signoff idle_power idle_power_bad
 signoff: final views

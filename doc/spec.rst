@@ -268,14 +268,15 @@ placement, each such register whose loads spread over more than 24 um and
 whose worst path comes within a tenth of the period of failing gets up to
 three copies, one for each region of its loads, each placed at the centre of
 its region. A copy takes its register's D net and clock, so the latency is
-unchanged, and it joins a scan chain like any other flop. The core reset
-opens the root clock gate, so from the first gated edge of a reset on a copy
-holds its register's value, and the bank clear then runs the clock for 128
-more cycles before the first edge is taken. The placement writes the clone
+unchanged, and it joins a scan chain like any other flop. A copy and its
+register take the same gated clock edges, so a copy holds its register's
+value from the first edge that loads both. Before that edge neither holds a
+defined value, as the register has no reset. The placement writes the clone
 list, which names each copy with its register and RTL signal and goes with
 the hand-off views. A check traces every copy of the final netlist to its
-register and to the RTL, and the equivalence proof of a netlist with copies
-starts from a reset held for four rounds of both clocks. Scan shift loads a
+register and to the RTL. The equivalence proof covers the netlist with each
+copy merged into its register, and a second proof shows that every copy
+holds its register's value once both have taken a clock edge. Scan shift loads a
 copy and its register independently, so a core reset follows a scan test
 before rendering, as after power-up.
 

@@ -243,3 +243,12 @@ on global routes in parentheses. Each row names its record.
      - 0
      - 14,217
      - signoff_whole.rst
+   * - proof that every register copy holds its register's value
+     - final, proved
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - broadcast_clones.rst

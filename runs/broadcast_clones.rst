@@ -49,9 +49,8 @@ Equivalence
 -----------
 
 A copy and its register hold the same value only once a gated clock edge has
-loaded both. The core reset opens the root clock gate, so that happens during
-any reset, but a proof from an arbitrary power-up state cannot use it. The
-direct proof of the routed netlist against the RTL therefore ended without an
+loaded both, which a proof from an arbitrary power-up state must find by
+itself. The direct proof of the routed netlist against the RTL therefore ended without an
 answer in every form that was tried:
 
 .. list-table::
@@ -80,23 +79,43 @@ A small netlist with one gated register and one copy was proved equal in
 replace mode once the reset was held for ticks of the clock, and with two
 clocks only when the ticks were counted as rounds of every clock.
 
-The proof now runs in two parts. ``scripts/merge_clones.py`` replaces each
-flip-flop named ``REGISTER_cloneN`` by a buffer from ``REGISTER``, and the
+The proof therefore runs in two parts. ``scripts/merge_clones.py`` replaces
+each flip-flop named ``REGISTER_cloneN`` by a buffer from ``REGISTER``, and the
 merged netlist is proved equal to the RTL from any power-up state, as before
-(2,787 points, 28 s). The clone check (``scripts/check_clones.py``) shows for
-every copy that its D is its register's D net, through buffers of equal
-parity, and that its clock comes from the same port through the same clock
-gates, so that it holds its register's value from the first gated edge of a
-reset on. With both, the netlist with copies equals the RTL after a reset.
-The second part is a structural check, not a proof by the equivalence tool,
-so the item stays open in ``signoff/pending`` as ``clone_proof``.
+(2,787 points, 28 s). ``scripts/clone_proof.py`` then proves on the netlist
+with copies that every copy holds its register's value. It keeps the copies,
+their registers and the logic behind their D, scan and clock pins, through
+the clock gates to the clock ports, and turns every other register, memory
+output and port into a free input that may change on any step. Yosys models
+the cells from their Liberty functions and the clock gates as a latch and an
+AND gate, and turns both clocks into sampled inputs (``clk2fflogic``), so the
+gated edges are modelled exactly. Every flip-flop starts at an arbitrary
+value, and ABC's ``dprove`` shows that a copy and its register differ on no
+step after both have taken a clock edge. With the merged proof, the netlist
+with copies equals the RTL from the first edge that loads each broadcast
+register on. The clone check (``scripts/check_clones.py``)
+still traces every copy to its register and to the RTL by name.
 
-Both parts were seen to fail. A netlist in which one copy is renamed after the
+The run on the routed block of commit ``1650cd1``::
+
+    clone proof: 80 copies of 29 registers, 453 cells in their cones, 91 cut nets
+    AIG:  PI/PO/Reg = 320/1/1171.  Node =   3068.
+    No output failed in 19 frames.
+    K-step (K= 1,I=  1):  Latches =     0. Nodes =      0. Time =     0.00 sec
+    Networks are equivalent.  Time =     0.01 sec
+
+Every part was seen to fail. A netlist in which one copy is renamed after the
 neighbouring bit of its vector is found different by the proof of the merged
-netlist, at the write data of bank 5 (``wdata_in[12]``) in frame 336, and the
-clone check's bad case (a wrong D, a clock from the ring clock, a copy
-on the ungated branch, another cell, registers missing from the RTL and an
-unlisted copy) fails on every fault in it.
+netlist, at the write data of bank 5 (``wdata_in[12]``) in frame 336, and by
+the copy proof in frame 1. A netlist in which one copy of
+``u_lanes.scale_depth_double[0]`` is clocked through another clock gate, with
+its D unchanged, is found different by the copy proof in frame 3. The clone
+check's bad case (a wrong D, a clock from the ring clock, a copy on the
+ungated branch, another cell, registers missing from the RTL and an unlisted
+copy) fails on every fault in it.
+
+Not covered: a copy and its register that have not both been clocked since
+power-up may differ, where the RTL holds one unknown value for both.
 
 The sign-off command's own equivalence and RTL checks accept the netlist with
-copies (8,624 registers' next states proved equal to the synthesized netlist).
+copies too (8,624 registers' next states proved equal to the synthesized netlist).

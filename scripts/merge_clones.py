@@ -4,9 +4,8 @@
 A copy is a flip-flop named REGISTER_cloneN, where REGISTER is the flip-flop that it copies. Each
 becomes a buffer (an inverter where the two flops give opposite outputs) from the output of
 REGISTER to the copy's output net, named REGISTER_cloneN_merged. The result is the netlist as it
-would be if each copy always held its register's value. The clone check shows that each copy has its
-register's D and clock, so that it holds that value from the first clock edge of a reset on; proving
-the result equal to the RTL covers the rest.
+would be if each copy always held its register's value, which clone_proof.py proves from the first
+clock edge that loads both.
 
 Usage: merge_clones.py NETLIST OUT
 """
