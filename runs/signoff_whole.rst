@@ -123,3 +123,12 @@ the mean, a static drop of 2.54% (17.8 mV) at 201.4 mW, 53,763 placed cells,
 and mutants at 96.7% and 95%. The sign-off command's equivalence check proved
 all 8,624 registers' next states of the netlist with copies equal to the
 synthesized netlist.
+
+``make signoff`` at commit ``47c2b2f``, with the copy proof among the own
+checks, rebuilt the block from a clean build folder and repeated the figures
+above exactly (setup +17.4 ps, hold +9.9 ps, 201.4 mW). With the locked
+limits present the lock check ran too::
+
+    SIGNOFF PASS render_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every own check passed, the clone check and the copy proof included.
