@@ -260,8 +260,9 @@ clone_proof: $(FINAL_DEF)
 	$(CELL_LIBS) $(PYTHON) scripts/clone_proof.py $(BUILD)/final/$(DESIGN).v --out $(BUILD)/clone_proof/final
 
 clone_proof_bad: $(FINAL_DEF)
+	export $(CELL_LIBS); \
 	for case in $(CLONE_BAD); do \
-		$(CELL_LIBS) $(PYTHON) scripts/clone_proof.py $(BUILD)/final/$(DESIGN).v --out $(BUILD)/clone_proof/$$case \
+		$(PYTHON) scripts/clone_proof.py $(BUILD)/final/$(DESIGN).v --out $(BUILD)/clone_proof/$$case \
 			--bad tests/cases/equivalence_bad/$$case.py || exit 1; \
 	done
 

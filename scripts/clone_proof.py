@@ -116,7 +116,6 @@ def write_model(netlist, pairs, kept, cut, path):
     lines += body
     lines.append("endmodule")
     path.write_text("\n".join(lines) + "\n")
-    return names
 
 
 def clock_gate_models(netlist, path):
@@ -192,7 +191,7 @@ def prove(arguments):
     (work / "model.ys").write_text("\n".join(script) + "\n")
     run(["yosys", "-q", "-l", str(work / "model.log"), "-s", str(work / "model.ys")], work / "yosys.log", 1800)
 
-    # the outputs are or-ed into one, which must stay 0 on every cycle from a zero start
+    # the outputs are or-ed into one, which must stay 0 on every cycle from any start
     commands = (f"read_aiger {work / 'model.aig'}; strash; orpos; print_stats; "
                 f"dprove -v -T {arguments.timeout}")
     started = time.monotonic()
