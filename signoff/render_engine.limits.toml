@@ -74,7 +74,12 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
-# throughput: LANES pixel updates a cycle in the sustained workload (8 lanes planned)
+# throughput: LANES pixel updates a cycle in the sustained workload, at LANES = 12 since trial synthesis
 [[goal]]
 figure = "bench_pixels_per_cycle"
-min = 7.8
+min = 11.7
+
+# outline frozen at RTL freeze: 186.89 x 116.91 um, 1.6:1, 63% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 21850
