@@ -17,6 +17,8 @@ LOW = -6000
 HIGH = 22000
 FULL_SCALE_ANGLE = 60
 ZERO_ANGLE = 61
+FILL_ANGLE = 0
+WALL_ANGLE = 40
 
 
 # table
@@ -104,9 +106,7 @@ def edge_in_band(generator, rows, segments, depth, angle, layer, tile_last=False
 
 
 def segment_list(edge):
-    if model.edge_normal(edge.x1 - edge.x0, edge.y1 - edge.y0) is None:
-        return []
-    return model.edge_segments(model.edge_band(edge))
+    return model.edge_segments(model.issue_band(edge))
 
 
 def random_depth(generator, layer):
@@ -126,6 +126,89 @@ def tile_end(edge):
 
 def as_tile(edges):
     return edges[:-1] + [tile_end(edges[-1])]
+
+
+def band_cells(edge):
+    band = model.issue_band(edge)
+    if band is None:
+        return []
+    return [(row, x) for row in range(band.row_first, band.row_last + 1)
+            for x in range(band.col_first, band.col_last + 1)]
+
+
+# walls and fills
+
+def pixel_point(point):
+    return round(256 * point[0]), round(256 * point[1])
+
+
+def wall(start, end, depth, angle, layer, band=None):
+    return model.EdgeRecord(*pixel_point(start), *pixel_point(end), depth, angle, layer, band=band)
+
+
+def split_wall(edge, vertices):
+    band = model.edge_band(edge)
+    pieces = []
+    row_first = band.row_first
+    for _, vertex_y in sorted(vertices, key=lambda vertex: vertex[1]):
+        # a row whose centre lies on the vertex stays with the piece above it
+        row_last = min(band.row_last, (vertex_y - 128) >> 8)
+        if row_last >= row_first:
+            piece_band = dataclasses.replace(band, row_first=row_first, row_last=row_last)
+            pieces.append(dataclasses.replace(edge, band=piece_band))
+            row_first = row_last + 1
+    if row_first <= band.row_last:
+        pieces.append(dataclasses.replace(edge, band=dataclasses.replace(band, row_first=row_first)))
+    return pieces
+
+
+def fill_row(table, angle):
+    value, slope = table[angle][model.ENTRIES - 1]
+    return model.interpolate(value, slope, 255) == 65535
+
+
+def check_fill(edge):
+    nx, ny = model.edge_normal(edge.x1 - edge.x0, edge.y1 - edge.y0)
+    offset = model.edge_offset(nx, ny, edge.x0, edge.y0)
+    for row, x in band_cells(edge):
+        assert model.pixel_distance(nx, ny, offset, x, row) >= model.HALF_SPAN, f"fill line near pixel ({x}, {row})"
+
+
+def rectangle(left, top, right, bottom, depth, layer):
+    corners = [(left, top), (right, top), (right, bottom), (left, bottom)]
+    walls = polygon([pixel_point(corner) for corner in corners], depth, WALL_ANGLE, layer)
+    top_wall, right_wall, bottom_wall, left_wall = walls
+    top_band = model.edge_band(top_wall)
+    bottom_band = model.edge_band(bottom_wall)
+
+    # corners go to the top and bottom walls, the sides keep the rows between them
+    rows = {"row_first": top_band.row_last + 1, "row_last": bottom_band.row_first - 1}
+    right_band = dataclasses.replace(model.edge_band(right_wall), **rows)
+    left_band = dataclasses.replace(model.edge_band(left_wall), **rows)
+    fill_band = model.Band(col_first=left_band.col_last + 1, col_last=right_band.col_first - 1, **rows)
+    fill = dataclasses.replace(top_wall, angle=FILL_ANGLE, band=fill_band)
+    check_fill(fill)
+
+    records = [
+        dataclasses.replace(top_wall, band=top_band),
+        dataclasses.replace(right_wall, band=right_band),
+        dataclasses.replace(bottom_wall, band=bottom_band),
+        dataclasses.replace(left_wall, band=left_band),
+        fill,
+    ]
+    owned = [cell for edge in records for cell in band_cells(edge)]
+    assert len(owned) == len(set(owned)), "rectangle records share a pixel"
+    return records
+
+
+def chrome_fill(depth, layer, tile_last=False):
+    whole = model.Band(0, model.TILE_HEIGHT - 1, 0, model.TILE_WIDTH - 1)
+    if layer == 0:
+        edge = model.EdgeRecord(0, -2048, 16384, -2048, depth, FILL_ANGLE, layer, tile_last, whole)
+    else:
+        edge = model.EdgeRecord(18432, 0, 18432, 8192, depth, FILL_ANGLE, layer, tile_last, whole)
+    check_fill(edge)
+    return edge
 
 
 # cases
@@ -177,10 +260,16 @@ def case_back_to_back(generator, table):
     return records
 
 
-def case_overlap(generator):
+def case_overlap(generator, table):
+    # every segment must change a pixel, or a lost update would not show
     def edge(rows, segments, layer, tile_last=False):
-        return edge_in_band(generator, rows, segments, random_depth(generator, layer),
-                            generator.randint(0, 59), layer, tile_last)
+        for _ in range(500):
+            candidate = edge_in_band(generator, rows, segments, random_depth(generator, layer),
+                                     generator.randint(0, 59), layer, tile_last)
+            live = {(lane.row, lane.column) for lane in model.edge_lanes(candidate, table) if lane.height}
+            if live.issuperset(segment_list(candidate)):
+                return candidate
+        raise ValueError(f"no live edge for rows {rows} and segments {segments}")
 
     records = []
     for gap in (1, 2, 3):
@@ -270,24 +359,92 @@ def case_saturation(generator):
     return records
 
 
-SUSTAINED_SHAPES = [
-    ((0, 0), (0, 3)), ((0, 0), (LAST - 3, LAST)), ((31, 31), (0, 3)), ((31, 31), (LAST - 3, LAST)),
-    ((0, 1), (0, 1)), ((0, 1), (LAST - 1, LAST)), ((30, 31), (0, 1)), ((30, 31), (LAST - 1, LAST)),
-    ((0, 0), (1, 4)), ((31, 31), (1, 4)),
-]
+# rows and segment columns of a band
+SUSTAINED_SHAPES = [(1, 4), (2, 2), (4, 1)]
+WHOLE_COLUMNS = model.TILE_WIDTH // LANES
+
+
+def sustained_edge(generator):
+    rows, columns = SUSTAINED_SHAPES[generator.randint(0, len(SUSTAINED_SHAPES) - 1)]
+    row_first = generator.randint(0, model.TILE_HEIGHT - rows)
+    column_first = generator.randint(0, WHOLE_COLUMNS - columns)
+    band = model.Band(row_first, row_first + rows - 1, LANES * column_first, LANES * (column_first + columns) - 1)
+
+    # line ends within two pixels of the band
+    while True:
+        x0, x1 = (generator.randint(256 * band.col_first - 512, 256 * band.col_last + 768) for _ in range(2))
+        y0, y1 = (generator.randint(256 * band.row_first - 512, 256 * band.row_last + 768) for _ in range(2))
+        if (x0, y0) != (x1, y1):
+            break
+    layer = generator.randint(0, 1)
+    return model.EdgeRecord(x0, y0, x1, y1, random_depth(generator, layer), generator.randint(0, 63), layer, band=band)
 
 
 def case_sustained(generator):
     records = []
     for _ in range(5):
-        for _ in range(72):
-            layer = generator.randint(0, 1)
-            rows, segments = SUSTAINED_SHAPES[generator.randint(0, len(SUSTAINED_SHAPES) - 1)]
-            records.append(edge_in_band(generator, rows, segments, random_depth(generator, layer),
-                                        generator.randint(0, 63), layer))
-        records[-1] = tile_end(records[-1])
+        tile = [sustained_edge(generator) for _ in range(72)]
+        assert model.issue_slots(tile) == (288, 0)
+        records += as_tile(tile)
+    assert sum(edge.tile_last for edge in records) >= 4
     for edge in records:
-        assert len(segment_list(edge)) == 4
+        band = model.edge_band(edge)
+        assert edge.band is not None and len(segment_list(edge)) == 4
+        assert model.band_pixels(edge) == 4 * LANES
+        assert band.col_first % LANES == 0 and band.col_last % LANES == LANES - 1
+    return records
+
+
+BANDS_TILES = (
+    "whole walls",
+    "the same walls split at vertices",
+    "rectangles of four walls and a fill",
+    "tile inside chrome",
+    "masked segment and a shared bank word",
+)
+
+
+def shared_word(first, second, table):
+    last_segment = segment_list(first)[-1]
+    assert len(segment_list(first)) >= 4 and segment_list(second)[0] == last_segment
+    row, column = last_segment
+    words = {}
+    for index, edge in enumerate((first, second)):
+        for lane in model.edge_lanes(edge, table):
+            if (lane.row, lane.column) == last_segment and lane.height:
+                words.setdefault(lane.x // 4, set()).add(index)
+    assert any(owners == {0, 1} for owners in words.values()), f"no word of row {row} column {column} split"
+
+
+def case_bands(table):
+    assert fill_row(table, FILL_ANGLE)
+    first_wall = wall((2, 1), (22, 31), 0x1000, 30, 0)
+    second_wall = wall((60, 3), (40, 29), -0x0A00, 12, 1)
+    second_wall = dataclasses.replace(second_wall, band=model.edge_band(second_wall))
+    whole = [first_wall, second_wall]
+    split = (split_wall(first_wall, [pixel_point((10, 13))])
+             + split_wall(second_wall, [pixel_point((55, 9.5)), pixel_point((50, 16))]))
+    assert len(split) == 5
+
+    rectangles = rectangle(12, 4, 52, 28, 0x1400, 0) + rectangle(6, 2, 40, 26, -0x0C00, 1)
+    chrome = [chrome_fill(0x7FFF, 0), chrome_fill(-0x8000, 1)]
+
+    # the fill's last segment and the next edge's first share the word of pixels 0 to 3 of row 5
+    corner_fill = model.EdgeRecord(-2048, 8192, -2048, 0, 0x0900, FILL_ANGLE, 0, band=model.Band(2, 5, 0, 1))
+    check_fill(corner_fill)
+    follower = wall((1, 4), (14, 8), 0x0C00, WALL_ANGLE, 0, model.Band(5, 6, 2, 13))
+    shared_word(corner_fill, follower, table)
+    masked = wall((13, 8), (21, 11), 0x1100, 25, 1, model.Band(9, 9, 14, 19))
+    assert segment_list(masked) == [(9, 1)] and model.band_pixels(masked) == 6
+
+    tiles = [whole, split, rectangles, chrome, [corner_fill, follower, masked]]
+    assert len(tiles) == len(BANDS_TILES)
+    records = [edge for tile in tiles for edge in as_tile(tile)]
+
+    rendered = model.render_tiles(records, table)
+    assert rendered[0] == rendered[1], "split walls differ from whole walls"
+    for layer, edge in enumerate(chrome):
+        assert all(value == edge.depth for row in rendered[3][layer] for value in row)
     return records
 
 
@@ -299,7 +456,7 @@ def check_clamp_coverage(records, table):
     assert not missing, f"clamp case misses distances {missing}"
 
 
-def check_overlap_gaps(records):
+def check_overlap_gaps(records, table):
     found = set()
     last_issue = {}
     issue_time = 0
@@ -307,6 +464,8 @@ def check_overlap_gaps(records):
     tile = 0
     for edge in records:
         segments = segment_list(edge)
+        # a lost update shows only where the earlier segment changed a pixel
+        live = {(lane.row, lane.column) for lane in model.edge_lanes(edge, table) if lane.height}
         if segments:
             first_time = max(first_time + 4, issue_time)
             for index, (row, column) in enumerate(segments):
@@ -314,10 +473,10 @@ def check_overlap_gaps(records):
                 buffer = tile % 2
                 kinds = (("same", buffer, edge.layer), ("layer", buffer, 1 - edge.layer), ("tile", 1 - buffer, edge.layer))
                 for kind, other_buffer, other_layer in kinds:
-                    earlier = last_issue.get((other_buffer, other_layer, row, column))
-                    if earlier is not None and time - earlier <= 3:
+                    earlier, earlier_live = last_issue.get((other_buffer, other_layer, row, column), (None, False))
+                    if earlier is not None and earlier_live and time - earlier <= 3:
                         found.add((kind, time - earlier))
-                last_issue[(buffer, edge.layer, row, column)] = time
+                last_issue[(buffer, edge.layer, row, column)] = (time, (row, column) in live)
             issue_time = first_time + len(segments)
         tile += edge.tile_last
     wanted = {(kind, gap) for kind in ("same", "layer", "tile") for gap in (1, 2, 3)}
@@ -341,12 +500,13 @@ def write_case(folder, records, table, reserved=None, lanes=model.DEFAULT_LANES)
     write_lines(folder / "table.hex", [f"{model.table_word(value, slope):08x}" for row in table for value, slope in row])
     words = [(int(edge.tile_last) << 128) | model.encode_record(edge) for edge in records]
     if reserved is not None:
-        words = [word | (reserved.getrandbits(41) << 87) for word in words]
+        words = [word | (reserved.getrandbits(18) << 110) for word in words]
     write_lines(folder / "edges.hex", [f"{word:033x}" for word in words])
     write_lines(folder / "tiles.hex", [f"{(beat.tuser << 256) | beat.tdata:065x}" for beat in beats])
 
     segments, markers = model.issue_slots(records, lanes)
-    return len(records), segments, markers, len(beats)
+    pixels = sum(model.band_pixels(edge) for edge in records)
+    return len(records), segments, markers, pixels, len(beats)
 
 
 def build_cases():
@@ -354,15 +514,16 @@ def build_cases():
     cases = {
         "normal": case_normal(random.Random(101)),
         "back_to_back": case_back_to_back(random.Random(102), table),
-        "overlap": case_overlap(random.Random(103)),
+        "overlap": case_overlap(random.Random(103), table),
         "empty_tile": case_empty_tile(random.Random(104)),
         "clamp": case_clamp(),
         "saturation": case_saturation(random.Random(106)),
         "single_edge": case_single_edge(),
         "sustained": case_sustained(random.Random(108)),
+        "bands": case_bands(table),
     }
     check_clamp_coverage(cases["clamp"], table)
-    check_overlap_gaps(cases["overlap"])
+    check_overlap_gaps(cases["overlap"], table)
     return cases, table
 
 
@@ -372,14 +533,19 @@ def main():
     arguments = parser.parse_args()
 
     cases, table = build_cases()
-    print(f"{'case':14} {'edges':>6} {'segments':>9} {'markers':>8} {'beats':>6}")
+    print(f"{'case':14} {'edges':>6} {'segments':>9} {'markers':>8} {'pixels':>7} {'beats':>6}")
     for name, records in cases.items():
         folder = arguments.output / name
         if folder.exists():
             shutil.rmtree(folder)
         reserved = random.Random(109) if name == "normal" else None
-        edges, segments, markers, beats = write_case(folder, records, table, reserved, LANES)
-        print(f"{name:14} {edges:6} {segments:9} {markers:8} {beats:6}")
+        edges, segments, markers, pixels, beats = write_case(folder, records, table, reserved, LANES)
+        print(f"{name:14} {edges:6} {segments:9} {markers:8} {pixels:7} {beats:6}")
+
+    print()
+    print("bands tiles")
+    for index, content in enumerate(BANDS_TILES):
+        print(f"{index:5}  {content}")
     return 0
 
 

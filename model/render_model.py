@@ -28,6 +28,14 @@ def to_signed(value, bits):
 # edge record
 
 @dataclass(frozen=True)
+class Band:
+    row_first: int
+    row_last: int
+    col_first: int
+    col_last: int
+
+
+@dataclass(frozen=True)
 class EdgeRecord:
     x0: int
     y0: int
@@ -37,9 +45,18 @@ class EdgeRecord:
     angle: int
     layer: int
     tile_last: bool = False
+    band: Band | None = None
 
 
 def decode_record(tdata, tile_last=False):
+    band = None
+    if (tdata >> 87) & 1:
+        band = Band(
+            row_first=(tdata >> 100) & 31,
+            row_last=(tdata >> 105) & 31,
+            col_first=(tdata >> 88) & 63,
+            col_last=(tdata >> 94) & 63,
+        )
     return EdgeRecord(
         x0=to_signed(tdata, 16),
         y0=to_signed(tdata >> 16, 16),
@@ -49,6 +66,7 @@ def decode_record(tdata, tile_last=False):
         angle=(tdata >> 80) & 63,
         layer=(tdata >> 86) & 1,
         tile_last=bool(tile_last),
+        band=band,
     )
 
 
@@ -67,6 +85,20 @@ def encode_record(record):
         if not -(1 << (bits - 1)) <= value < (1 << bits):
             raise ValueError(f"field value {value} does not fit {bits} bits")
         tdata |= (value & ((1 << bits) - 1)) << low
+
+    # band fields are unsigned, so they are checked apart from the rest
+    if record.band is not None:
+        band_fields = (
+            (1, 87, 1),
+            (record.band.col_first, 88, 6),
+            (record.band.col_last, 94, 6),
+            (record.band.row_first, 100, 5),
+            (record.band.row_last, 105, 5),
+        )
+        for value, low, bits in band_fields:
+            if not 0 <= value < (1 << bits):
+                raise ValueError(f"band field {value} does not fit {bits} bits")
+            tdata |= value << low
     return tdata
 
 
@@ -120,22 +152,37 @@ def pixel_distance(nx, ny, offset, x, y):
 
 # band and segments
 
-@dataclass(frozen=True)
-class Band:
-    row_first: int
-    row_last: int
-    col_first: int
-    col_last: int
+def grown_box(record):
+    return Band(
+        row_first=(min(record.y0, record.y1) - HALF_SPAN + 127) >> 8,
+        row_last=(max(record.y0, record.y1) + HALF_SPAN - 128) >> 8,
+        col_first=(min(record.x0, record.x1) - HALF_SPAN + 127) >> 8,
+        col_last=(max(record.x0, record.x1) + HALF_SPAN - 128) >> 8,
+    )
 
 
 def edge_band(record):
-    col_first = max(0, (min(record.x0, record.x1) - HALF_SPAN + 127) >> 8)
-    col_last = min(TILE_WIDTH - 1, (max(record.x0, record.x1) + HALF_SPAN - 128) >> 8)
-    row_first = max(0, (min(record.y0, record.y1) - HALF_SPAN + 127) >> 8)
-    row_last = min(TILE_HEIGHT - 1, (max(record.y0, record.y1) + HALF_SPAN - 128) >> 8)
+    box = record.band if record.band is not None else grown_box(record)
+    col_first = max(0, box.col_first)
+    col_last = min(TILE_WIDTH - 1, box.col_last)
+    row_first = max(0, box.row_first)
+    row_last = min(TILE_HEIGHT - 1, box.row_last)
     if col_first > col_last or row_first > row_last:
         return None
     return Band(row_first, row_last, col_first, col_last)
+
+
+def issue_band(record):
+    if edge_normal(record.x1 - record.x0, record.y1 - record.y0) is None:
+        return None
+    return edge_band(record)
+
+
+def band_pixels(record):
+    band = issue_band(record)
+    if band is None:
+        return 0
+    return (band.row_last - band.row_first + 1) * (band.col_last - band.col_first + 1)
 
 
 def edge_segments(band, lanes=DEFAULT_LANES):
@@ -186,11 +233,12 @@ def edge_lanes(record, table, lanes=DEFAULT_LANES):
     nx, ny = normal
     offset = edge_offset(nx, ny, record.x0, record.y0)
     row_entries = table[record.angle]
+    band = edge_band(record)
     result = []
-    for row, column in edge_segments(edge_band(record), lanes):
+    for row, column in edge_segments(band, lanes):
         for lane in range(lanes):
             x = lanes * column + lane
-            if x >= TILE_WIDTH:
+            if not band.col_first <= x <= band.col_last:
                 continue
             distance = pixel_distance(nx, ny, offset, x, row)
             entry, fraction = table_position(distance)
@@ -259,9 +307,7 @@ def issue_slots(records, lanes=DEFAULT_LANES):
     segments = 0
     markers = 0
     for record in records:
-        count = 0
-        if edge_normal(record.x1 - record.x0, record.y1 - record.y0) is not None:
-            count = len(edge_segments(edge_band(record), lanes))
+        count = len(edge_segments(issue_band(record), lanes))
         segments += count
         if count == 0 and record.tile_last:
             markers += 1
