@@ -11,12 +11,15 @@ module edge_band #(
   input  logic signed [15:0]     y0,
   input  logic signed [15:0]     x1,
   input  logic signed [15:0]     y1,
+  input  logic [22:0]            band,
   input  logic [TAG_BITS-1:0]    tag_in,
 
   output logic [4:0]             row_first,
   output logic [4:0]             row_last,
   output logic [COLUMN_BITS-1:0] column_first,
   output logic [COLUMN_BITS-1:0] column_last,
+  output logic [5:0]             pixel_first,
+  output logic [5:0]             pixel_last,
   output logic                   empty,
   output logic [TAG_BITS-1:0]    tag_out
 );
@@ -59,24 +62,40 @@ module edge_band #(
   // clipping
   // Before clipping the last pixel is at least 15 past the first, so the clipped band
   // is empty exactly when it starts past the far side of the tile or ends before the near side.
-  logic [5:0] pixel_first, pixel_last;
-  logic [4:0] line_first, line_last;
+  logic [5:0] grown_first, grown_last;
+  logic [4:0] grown_row_first, grown_row_last;
   logic       misses;
 
-  assign pixel_first = column_low < 0 ? 6'd0 : column_low[5:0];
-  assign pixel_last  = column_high > 9'sd63 ? 6'd63 : column_high[5:0];
-  assign line_first  = row_low < 0 ? 5'd0 : row_low[4:0];
-  assign line_last   = row_high > 9'sd31 ? 5'd31 : row_high[4:0];
-  assign misses      = column_low > 9'sd63 || column_high < 0 || row_low > 9'sd31 || row_high < 0;
+  assign grown_first     = column_low < 0 ? 6'd0 : column_low[5:0];
+  assign grown_last      = column_high > 9'sd63 ? 6'd63 : column_high[5:0];
+  assign grown_row_first = row_low < 0 ? 5'd0 : row_low[4:0];
+  assign grown_row_last  = row_high > 9'sd31 ? 5'd31 : row_high[4:0];
+  assign misses          = column_low > 9'sd63 || column_high < 0 || row_low > 9'sd31 || row_high < 0;
+
+  // explicit band: valid, first and last column, first and last row
+  logic       explicit;
+  logic [5:0] given_first, given_last;
+  logic [4:0] given_row_first, given_row_last;
+  logic       given_empty;
+
+  assign {given_row_last, given_row_first, given_last, given_first, explicit} = band;
+  assign given_empty = given_first > given_last || given_row_first > given_row_last;
+
+  logic [5:0] first, last;
+
+  assign first = explicit ? given_first : grown_first;
+  assign last  = explicit ? given_last : grown_last;
 
   // band
   always_ff @(posedge clk) begin
     if (load_band) begin
-      row_first    <= line_first;
-      row_last     <= line_last;
-      column_first <= COLUMN_BITS'(pixel_first / 6'(LANES));
-      column_last  <= COLUMN_BITS'(pixel_last / 6'(LANES));
-      empty        <= zero_length || misses;
+      row_first    <= explicit ? given_row_first : grown_row_first;
+      row_last     <= explicit ? given_row_last : grown_row_last;
+      column_first <= COLUMN_BITS'(first / 6'(LANES));
+      column_last  <= COLUMN_BITS'(last / 6'(LANES));
+      pixel_first  <= first;
+      pixel_last   <= last;
+      empty        <= zero_length || (explicit ? given_empty : misses);
       tag_out      <= tag_in;
     end
   end

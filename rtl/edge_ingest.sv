@@ -7,7 +7,7 @@ module edge_ingest #(
   input  logic                   clk,
   input  logic                   reset_n,
 
-  // edge stream, bits 127:87 reserved
+  // edge stream, bits 127:110 reserved
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [127:0]           edge_tdata,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -32,12 +32,14 @@ module edge_ingest #(
   output logic [4:0]             desc_row_last,
   output logic [COLUMN_BITS-1:0] desc_column_first,
   output logic [COLUMN_BITS-1:0] desc_column_last,
+  output logic [5:0]             desc_pixel_first,
+  output logic [5:0]             desc_pixel_last,
 
   output logic                   ingest_busy
 );
-  localparam int RECORD_BITS     = 88;
+  localparam int RECORD_BITS     = 111;
   localparam int FIELD_BITS      = 24;
-  localparam int BAND_BITS       = 11 + 2 * COLUMN_BITS;
+  localparam int BAND_BITS       = 23 + 2 * COLUMN_BITS;
   localparam int DESCRIPTOR_BITS = 65 + BAND_BITS + FIELD_BITS;
 
   // skid buffer, free-running clock
@@ -52,7 +54,7 @@ module edge_ingest #(
     .reset_n   (reset_n),
     .in_valid  (edge_tvalid && edge_tready),
     .in_ready  (skid_ready),
-    .in_data   ({edge_tlast, edge_tdata[86:0]}),
+    .in_data   ({edge_tlast, edge_tdata[109:0]}),
     .out_valid (skid_valid),
     .out_ready (fifo_ready),
     .out_data  (skid_data)
@@ -117,20 +119,23 @@ module edge_ingest #(
     end
   end
 
-  // record fields, tile_last in bit 87
+  // record fields, tile_last in bit 110
   logic signed [15:0] x0, y0, x1, y1;
+  logic [22:0]           band;
   logic [FIELD_BITS-1:0] fields;
 
   assign x0     = record[15:0];
   assign y0     = record[31:16];
   assign x1     = record[47:32];
   assign y1     = record[63:48];
-  assign fields = {record[79:64], record[85:80], record[86], record[87]};
+  assign band   = record[109:87];
+  assign fields = {record[79:64], record[85:80], record[86], record[110]};
 
   // influence band, cycles 0 and 1
   logic [FIELD_BITS-1:0]  band_fields;
   logic [4:0]             row_first, row_last;
   logic [COLUMN_BITS-1:0] column_first, column_last;
+  logic [5:0]             pixel_first, pixel_last;
   logic                   empty;
 
   edge_band #(
@@ -145,11 +150,14 @@ module edge_ingest #(
     .y0           (y0),
     .x1           (x1),
     .y1           (y1),
+    .band         (band),
     .tag_in       (fields),
     .row_first    (row_first),
     .row_last     (row_last),
     .column_first (column_first),
     .column_last  (column_last),
+    .pixel_first  (pixel_first),
+    .pixel_last   (pixel_last),
     .empty        (empty),
     .tag_out      (band_fields)
   );
@@ -168,7 +176,7 @@ module edge_ingest #(
     .y0      (y0),
     .x1      (x1),
     .y1      (y1),
-    .tag_in  ({row_first, row_last, column_first, column_last, empty, band_fields}),
+    .tag_in  ({row_first, row_last, column_first, column_last, pixel_first, pixel_last, empty, band_fields}),
     .nx      (nx),
     .ny      (ny),
     .offset  (offset),
@@ -192,7 +200,7 @@ module edge_ingest #(
   );
 
   assign {desc_nx, desc_ny, desc_offset, desc_row_first, desc_row_last, desc_column_first,
-          desc_column_last, desc_empty, desc_depth, desc_angle, desc_layer, desc_tile_last} = descriptor;
+          desc_column_last, desc_pixel_first, desc_pixel_last, desc_empty, desc_depth, desc_angle, desc_layer, desc_tile_last} = descriptor;
 
   assign ingest_busy = skid_valid || record_valid || group_valid != '0 || desc_valid;
 endmodule

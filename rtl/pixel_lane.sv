@@ -6,6 +6,7 @@ module pixel_lane #(
     input  logic [8:1]  load,
     input  logic [4:0]  row,
     input  logic [$clog2((64 + LANES - 1) / LANES)-1:0] column,
+    input  logic        band,
     input  logic [15:0] nx,
     input  logic [15:0] ny,
     input  logic [32:0] offset,
@@ -42,6 +43,18 @@ module pixel_lane #(
         magnitude = ({17{code[1]}} & {1'b0, multiplicand}) | ({17{code[0]}} & {multiplicand, 1'b0});
         return {~code[2], magnitude ^ {17{code[2]}}};
     endfunction
+
+    // band pixel flag of each stage up to interpolation 2
+    logic [5:1] in_band;
+
+    always_ff @(posedge clk) begin
+        if (load[1])
+            in_band[1] <= band;
+        for (int stage = 2; stage <= 5; stage++) begin
+            if (load[stage])
+                in_band[stage] <= in_band[stage-1];
+        end
+    end
 
     // distance 1
     // px = 128*(2x + 1) and py = 128*(2y + 1), so the rows add up to
@@ -220,6 +233,8 @@ module pixel_lane #(
     end
 
     // interpolation 2
+    // A lane outside the band enters depth scaling with a profile of zero, so its height is
+    // zero and its pixel is written back unchanged, also where the accumulator forwards a sum.
     logic signed [18:0] level_unclamped;
     logic [15:0]        level;
 
@@ -227,7 +242,7 @@ module pixel_lane #(
 
     always_ff @(posedge clk) begin
         if (load[6]) begin
-            if (level_unclamped < 0)
+            if (!in_band[5] || level_unclamped < 0)
                 level <= 16'h0000;
             else if (level_unclamped > 19'sd65535)
                 level <= 16'hffff;

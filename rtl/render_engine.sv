@@ -100,6 +100,8 @@ module render_engine #(
     logic [4:0]             desc_row_last;
     logic [COLUMN_BITS-1:0] desc_column_first;
     logic [COLUMN_BITS-1:0] desc_column_last;
+    logic [5:0]             desc_pixel_first;
+    logic [5:0]             desc_pixel_last;
 
     assign edge_tready = skid_ready && enable_q && core_reset_n && !clear_busy;
 
@@ -129,7 +131,9 @@ module render_engine #(
         .desc_row_first    (desc_row_first),
         .desc_row_last     (desc_row_last),
         .desc_column_first (desc_column_first),
-        .desc_column_last  (desc_column_last)
+        .desc_column_last  (desc_column_last),
+        .desc_pixel_first  (desc_pixel_first),
+        .desc_pixel_last   (desc_pixel_last)
     );
 
     // sequencer and table store
@@ -143,6 +147,7 @@ module render_engine #(
     logic                   issue_buffer;
     logic [4:0]             issue_row;
     logic [COLUMN_BITS-1:0] issue_column;
+    logic [LANES-1:0]       issue_mask;
     logic [15:0]            bcast_nx;
     logic [15:0]            bcast_ny;
     logic [32:0]            bcast_offset;
@@ -156,6 +161,7 @@ module render_engine #(
     logic [1:0]             buffer1_state;
 
     segment_sequencer #(
+        .LANES       (LANES),
         .COLUMN_BITS (COLUMN_BITS)
     ) u_sequencer (
         .clk                 (gated_clk),
@@ -173,6 +179,8 @@ module render_engine #(
         .desc_row_last       (desc_row_last),
         .desc_column_first   (desc_column_first),
         .desc_column_last    (desc_column_last),
+        .desc_pixel_first    (desc_pixel_first),
+        .desc_pixel_last     (desc_pixel_last),
         .row_ready           (row_ready),
         .issue_valid         (issue_valid),
         .issue_marker        (issue_marker),
@@ -182,6 +190,7 @@ module render_engine #(
         .issue_buffer        (issue_buffer),
         .issue_row           (issue_row),
         .issue_column        (issue_column),
+        .issue_mask          (issue_mask),
         .bcast_nx            (bcast_nx),
         .bcast_ny            (bcast_ny),
         .bcast_offset        (bcast_offset),
@@ -252,6 +261,7 @@ module render_engine #(
         .issue_buffer   (issue_buffer),
         .issue_row      (issue_row),
         .issue_column   (issue_column),
+        .issue_mask     (issue_mask),
         .bcast_nx       (bcast_nx),
         .bcast_ny       (bcast_ny),
         .bcast_offset   (bcast_offset),

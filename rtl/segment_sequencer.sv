@@ -1,4 +1,5 @@
 module segment_sequencer #(
+    parameter int LANES       = 8,
     parameter int COLUMN_BITS = 3
 ) (
     input  logic                   clk,
@@ -18,6 +19,8 @@ module segment_sequencer #(
     input  logic [4:0]             desc_row_last,
     input  logic [COLUMN_BITS-1:0] desc_column_first,
     input  logic [COLUMN_BITS-1:0] desc_column_last,
+    input  logic [5:0]             desc_pixel_first,
+    input  logic [5:0]             desc_pixel_last,
 
     // table row of the head descriptor can meet its first segment at the clamp stage
     input  logic                   row_ready,
@@ -31,6 +34,7 @@ module segment_sequencer #(
     output logic                   issue_buffer,
     output logic [4:0]             issue_row,
     output logic [COLUMN_BITS-1:0] issue_column,
+    output logic [LANES-1:0]       issue_mask,
 
     // broadcast set of the issue stage
     output logic [15:0]            bcast_nx,
@@ -63,6 +67,8 @@ module segment_sequencer #(
     logic [4:0]             walk_row_last;
     logic [COLUMN_BITS-1:0] walk_column_first;
     logic [COLUMN_BITS-1:0] walk_column_last;
+    logic [5:0]             walk_pixel_first;
+    logic [5:0]             walk_pixel_last;
     logic                   walk_layer;
     logic                   walk_tile_last;
 
@@ -101,6 +107,23 @@ module segment_sequencer #(
     assign slot_tile_end   = walk_active ? (walk_last && walk_tile_last) : (start_marker || (start_edge && head_single && desc_tile_last));
     assign slot_tile_start = issue_slot && !tile_open;
 
+    // lane mask of the slot: band pixels only
+    logic [COLUMN_BITS-1:0] slot_column;
+    logic [5:0]             slot_pixel_first;
+    logic [5:0]             slot_pixel_last;
+    logic [LANES-1:0]       slot_mask;
+
+    assign slot_column      = walk_active ? walk_column : desc_column_first;
+    assign slot_pixel_first = walk_active ? walk_pixel_first : desc_pixel_first;
+    assign slot_pixel_last  = walk_active ? walk_pixel_last : desc_pixel_last;
+
+    always_comb begin
+        for (int lane = 0; lane < LANES; lane++) begin
+            slot_mask[lane] = 7'(LANES * int'(slot_column) + lane) >= {1'b0, slot_pixel_first}
+                           && 7'(LANES * int'(slot_column) + lane) <= {1'b0, slot_pixel_last};
+        end
+    end
+
     // issue register
     always_ff @(posedge clk) begin
         if (!reset_n) begin
@@ -119,14 +142,14 @@ module segment_sequencer #(
     always_ff @(posedge clk) begin
         if (issue_slot) begin
             issue_buffer <= render_buffer;
+            issue_column <= slot_column;
+            issue_mask   <= slot_mask;
             if (walk_active) begin
-                issue_layer  <= walk_layer;
-                issue_row    <= walk_row;
-                issue_column <= walk_column;
+                issue_layer <= walk_layer;
+                issue_row   <= walk_row;
             end else begin
-                issue_layer  <= desc_layer;
-                issue_row    <= desc_row_first;
-                issue_column <= desc_column_first;
+                issue_layer <= desc_layer;
+                issue_row   <= desc_row_first;
             end
         end
     end
@@ -168,6 +191,8 @@ module segment_sequencer #(
             walk_row_last     <= desc_row_last;
             walk_column_first <= desc_column_first;
             walk_column_last  <= desc_column_last;
+            walk_pixel_first  <= desc_pixel_first;
+            walk_pixel_last   <= desc_pixel_last;
             if (desc_column_first == desc_column_last) begin
                 walk_column <= desc_column_first;
                 walk_row    <= desc_row_first + 5'd1;

@@ -117,5 +117,5 @@ reason = "held data of the handshake, stable from before the request or acknowle
 
 [[allow]]
 what = "unread_input"
-names = ["edge_tdata[87]", "edge_tdata[88]", "edge_tdata[89]", "edge_tdata[90]", "edge_tdata[91]", "edge_tdata[92]", "edge_tdata[93]", "edge_tdata[94]", "edge_tdata[95]", "edge_tdata[96]", "edge_tdata[97]", "edge_tdata[98]", "edge_tdata[99]", "edge_tdata[100]", "edge_tdata[101]", "edge_tdata[102]", "edge_tdata[103]", "edge_tdata[104]", "edge_tdata[105]", "edge_tdata[106]", "edge_tdata[107]", "edge_tdata[108]", "edge_tdata[109]", "edge_tdata[110]", "edge_tdata[111]", "edge_tdata[112]", "edge_tdata[113]", "edge_tdata[114]", "edge_tdata[115]", "edge_tdata[116]", "edge_tdata[117]", "edge_tdata[118]", "edge_tdata[119]", "edge_tdata[120]", "edge_tdata[121]", "edge_tdata[122]", "edge_tdata[123]", "edge_tdata[124]", "edge_tdata[125]", "edge_tdata[126]", "edge_tdata[127]"]
-reason = "bits 127 to 87 of an edge record are reserved and ignored"
+names = ["edge_tdata[110]", "edge_tdata[111]", "edge_tdata[112]", "edge_tdata[113]", "edge_tdata[114]", "edge_tdata[115]", "edge_tdata[116]", "edge_tdata[117]", "edge_tdata[118]", "edge_tdata[119]", "edge_tdata[120]", "edge_tdata[121]", "edge_tdata[122]", "edge_tdata[123]", "edge_tdata[124]", "edge_tdata[125]", "edge_tdata[126]", "edge_tdata[127]"]
+reason = "bits 127 to 110 of an edge record are reserved and ignored"
