@@ -14,6 +14,9 @@ module render_engine_tb;
     localparam int CLEAR_CYCLES = 128;
     localparam int READY_LIMIT  = 160;
 
+    // a tile's drain of 256 beats, tile end and clear
+    localparam int WORKLOAD_TILE_SEGMENTS = 272;
+
     // the bench samples just before each clock edge and drives just after it
     localparam real SKEW_NS        = 0.010;
     localparam real RING_PERIOD_NS = 10.0;
@@ -143,6 +146,7 @@ module render_engine_tb;
     int          tile_stall_left;
     bit          tile_hold_check;
     logic [257:0] tile_held;
+    logic [257:0] beats_received [0:MAX_BEATS-1];
     int          beat_reports;
 
     // core domain bookkeeping, since the last core reset or counter clear
@@ -251,61 +255,59 @@ module render_engine_tb;
     localparam int STREAM_TILE = 2;
     localparam int STREAM_RING = 3;
 
-    // edge band, as the specification defines it, in rows and segment columns
+    // edge band in rows and pixels, the record's own box when bit 87 is set, with rows = 0 when it is empty
 
-    function automatic void edge_band(input logic [127:0] record, output int rows, output int column_first,
-                                      output int column_last);
+    function automatic void edge_band(input logic [127:0] record, output int rows, output int first,
+                                      output int last);
         int x0;
         int y0;
         int x1;
         int y1;
-        int first;
-        int last;
         int row_first;
         int row_last;
         x0 = int'($signed(record[15:0]));
         y0 = int'($signed(record[31:16]));
         x1 = int'($signed(record[47:32]));
         y1 = int'($signed(record[63:48]));
-        first     = ((x0 < x1 ? x0 : x1) - 2048 + 127) >>> 8;
-        last      = ((x0 > x1 ? x0 : x1) + 2048 - 128) >>> 8;
-        row_first = ((y0 < y1 ? y0 : y1) - 2048 + 127) >>> 8;
-        row_last  = ((y0 > y1 ? y0 : y1) + 2048 - 128) >>> 8;
+        if (record[87]) begin
+            first     = int'(record[93:88]);
+            last      = int'(record[99:94]);
+            row_first = int'(record[104:100]);
+            row_last  = int'(record[109:105]);
+        end else begin
+            first     = ((x0 < x1 ? x0 : x1) - 2048 + 127) >>> 8;
+            last      = ((x0 > x1 ? x0 : x1) + 2048 - 128) >>> 8;
+            row_first = ((y0 < y1 ? y0 : y1) - 2048 + 127) >>> 8;
+            row_last  = ((y0 > y1 ? y0 : y1) + 2048 - 128) >>> 8;
+        end
         first     = first < 0 ? 0 : first;
         last      = last > 63 ? 63 : last;
         row_first = row_first < 0 ? 0 : row_first;
         row_last  = row_last > 31 ? 31 : row_last;
         if ((x0 == x1 && y0 == y1) || first > last || row_first > row_last) begin
-            rows         = 0;
-            column_first = 0;
-            column_last  = -1;
+            rows  = 0;
+            first = 0;
+            last  = -1;
         end else begin
-            rows         = row_last - row_first + 1;
-            column_first = first / LANES;
-            column_last  = last / LANES;
+            rows = row_last - row_first + 1;
         end
     endfunction
 
+    // segment columns first / LANES to last / LANES of every band row
     function automatic int band_segments(input logic [127:0] record);
         int rows;
-        int column_first;
-        int column_last;
-        edge_band(record, rows, column_first, column_last);
-        return rows * (column_last - column_first + 1);
+        int first;
+        int last;
+        edge_band(record, rows, first, last);
+        return rows == 0 ? 0 : rows * (last / LANES - first / LANES + 1);
     endfunction
 
-    // lanes beyond pixel 63 are masked, so the last segment column updates fewer pixels
     function automatic int band_updates(input logic [127:0] record);
         int rows;
-        int column_first;
-        int column_last;
-        int updates;
-        edge_band(record, rows, column_first, column_last);
-        updates = 0;
-        for (int column = column_first; column <= column_last; column++) begin
-            updates += 64 - LANES * column < LANES ? 64 - LANES * column : LANES;
-        end
-        return rows * updates;
+        int first;
+        int last;
+        edge_band(record, rows, first, last);
+        return rows * (last - first + 1);
     endfunction
 
     // test cases
@@ -455,6 +457,7 @@ module render_engine_tb;
             fail($sformatf("tile beat %0d of case %s differs from the model", beat_next, case_name));
             report_beat(beat_next);
         end
+        beats_received[beat_next] = {tile_tuser, tile_tlast, tile_tdata};
         beats_checked++;
         beat_next++;
         if (beat_next % PAIR_BEATS == 0) begin
@@ -1124,8 +1127,26 @@ module render_engine_tb;
 
     // tests
 
+    // random bits must stay in 127:110, since a stray bit 87 would make the band fields a band
+    task automatic check_reserved_bits();
+        int filled;
+        filled = 0;
+        for (int i = 0; i < record_count; i++) begin
+            if (edge_records[i][109:87] != '0) begin
+                fail($sformatf("record %0d of case %s sets band bits %h", i, case_name, edge_records[i][109:87]));
+            end
+            if (edge_records[i][127:110] != '0) begin
+                filled++;
+            end
+        end
+        if (filled == 0) begin
+            fail($sformatf("no record of case %s sets a reserved bit", case_name));
+        end
+    endtask
+
     task automatic test_normal();
         load_case("normal");
+        check_reserved_bits();
         load_table();
         clear_counters();
         step = "normal tiles";
@@ -1162,6 +1183,49 @@ module render_engine_tb;
         end
         settle();
         check_counters();
+
+        // masked lanes of consecutive segments on one bank word meet only when the records follow without gaps
+        load_case("bands");
+        if (tile_count < 2) begin
+            fail($sformatf("case %s has %0d tiles, the whole and the split wall need two", case_name, tile_count));
+            finish_run();
+        end
+        load_table();
+        step = "bands";
+        stream_settings(0, 1, 100, 0);
+        run_tiles(0, tile_count - 1);
+        check_split_wall();
+        settle();
+        check_counters();
+    endtask
+
+    // tile pair 0 holds whole walls and tile pair 1 the same walls split at vertices
+    task automatic check_split_wall();
+        int differing;
+        int first;
+        int address;
+        int pixel;
+        differing = 0;
+        first     = -1;
+        for (int i = 0; i < PAIR_BEATS; i++) begin
+            if (beats_received[i] !== beats_received[PAIR_BEATS + i]) begin
+                differing++;
+                if (first < 0) begin
+                    first = i;
+                end
+            end
+        end
+        if (differing == 0) begin
+            return;
+        end
+        pixel = 0;
+        while (pixel < 15 && beats_received[first][16*pixel +: 16] === beats_received[PAIR_BEATS + first][16*pixel +: 16]) begin
+            pixel++;
+        end
+        address = first % 128;
+        fail($sformatf("the split wall's tile differs from the whole wall's in %0d beats, first at %s row %0d pixel %0d: %h whole, %h split",
+                       differing, first < 128 ? "chrome" : "quartz", address / 4, 16 * (address % 4) + pixel,
+                       beats_received[first][16*pixel +: 16], beats_received[PAIR_BEATS + first][16*pixel +: 16]));
     endtask
 
     task automatic test_empty_tile();
@@ -1801,12 +1865,13 @@ module render_engine_tb;
         check_counters();
     endtask
 
-    // pixels_per_cycle comes from the edge port's handshakes: the pixel updates of the edges taken between
+    // pixels_per_cycle comes from the edge port's handshakes: the band pixels of the edges taken between
     // the first records of the second and of the last tile, over the cycles between those two transfers
     task automatic test_workload();
         int  first;
         int  last;
         int  updates;
+        int  segments;
         real ratio;
         real idle_start;
         load_case("sustained");
@@ -1815,9 +1880,22 @@ module render_engine_tb;
             finish_run();
         end
         for (int i = 0; i < record_count; i++) begin
-            if (band_segments(edge_records[i][127:0]) != 4) begin
-                fail($sformatf("record %0d of case %s has %0d segments, the workload needs four", i, case_name,
-                               band_segments(edge_records[i][127:0])));
+            if (band_segments(edge_records[i][127:0]) != 4 || band_updates(edge_records[i][127:0]) != 4 * LANES) begin
+                fail($sformatf("record %0d of case %s has %0d segments and %0d band pixels, the workload needs four whole segments",
+                               i, case_name, band_segments(edge_records[i][127:0]), band_updates(edge_records[i][127:0])));
+                finish_run();
+            end
+        end
+
+        // a shorter tile would leave the rate to the other buffer's drain and clear
+        for (int t = 0; t < tile_count; t++) begin
+            segments = 0;
+            for (int i = tile_start[t]; i < tile_start[t + 1]; i++) begin
+                segments += band_segments(edge_records[i][127:0]);
+            end
+            if (segments < WORKLOAD_TILE_SEGMENTS) begin
+                fail($sformatf("tile %0d of case %s has %0d segments, the workload needs %0d", t, case_name, segments,
+                               WORKLOAD_TILE_SEGMENTS));
                 finish_run();
             end
         end
