@@ -54,7 +54,7 @@ endef
 # seconds of each stage
 TIMED = /usr/bin/time -f "$(1) %e s" -a -o $(BUILD)/times.txt
 
-.PHONY: all synth floorplan place cts clocks grt route final picture early check_floorplan check_floorplan_bad FORCE
+.PHONY: all synth floorplan place cts clocks grt route final paths picture early check_floorplan check_floorplan_bad FORCE
 all: synth floorplan place cts route final picture check_floorplan
 
 # synthesis
@@ -164,6 +164,18 @@ $(FINAL_DEF): $(BUILD)/stamps/final $(ROUTE_DEF)
 			> $(@D)/timing_$$mode.log 2>&1 || { tail -20 $(@D)/timing_$$mode.log; exit 1; }; \
 	done
 	$(WRITE_DEF)
+
+# five worst setup paths at the slow corner and hold paths at the fast corner, one corner a session
+paths: $(FINAL_DEF) scripts/worst_paths.tcl
+	$(CORNER_LIBS) FINAL_DB=$(BUILD)/final/$(DESIGN).odb FINAL_SPEF=$(BUILD)/final/$(DESIGN).spef MODE_SDC=constraints/func.sdc; \
+	for check in "slow max setup" "fast min hold"; do \
+		set -- $$check; \
+		if [ $$1 = slow ]; then LIBS="$$SLOW_LIBS"; else LIBS="$$FAST_LIBS"; fi; \
+		LIBS="$$LIBS" CORNER=$$1 CHECK=$$2 FINAL_DB=$$FINAL_DB FINAL_SPEF=$$FINAL_SPEF MODE_SDC=$$MODE_SDC \
+		REPORT=$(BUILD)/final/paths_$$3_$$1.tsv $(PNR_EXE) -exit scripts/worst_paths.tcl \
+			> $(BUILD)/final/paths_$$3_$$1.log 2>&1 || { tail -20 $(BUILD)/final/paths_$$3_$$1.log; exit 1; }; \
+		echo "$$3 at $$1:"; column -t -s "$$(printf '\t')" $(BUILD)/final/paths_$$3_$$1.tsv; \
+	done
 
 # insertion delay, skew, macro advance and port registers of the built tree
 clocks: $(CTS_DEF) scripts/clock_report.tcl
