@@ -5,7 +5,8 @@ Before design work the plan of the render engine was checked against the
 requirements by working concrete cases through it: area and pin counts against
 the floorplan, timing budgets across boundaries and corners, the clock and
 power plans, and the design's own hazards. Findings R1 to R12 come from that
-check and cases N1 to N5 from a later reading of the plan. A finding of high
+check and cases N1 to N5 from a later reading of the plan. Findings A1 to A5
+come from a reading of the record bands and lane masks that mend N1. A finding of high
 severity makes the block fail its function or a target in normal use. One of
 medium severity does so only at a mode change, a reset or a rare input.
 
@@ -176,9 +177,12 @@ The run column names the testbench or flow run that covers each finding.
        to (52, 28) leaves pixels 24 to 39 of rows 13 to 19 at zero, where the
        mask has the full chrome height.
      - high
-     - open
-     - None yet. The specification keeps the additive band of each edge.
-     - split wall and wide polygon cases against the model
+     - fixed
+     - A record can carry its own band (bits 87 to 109), and only band
+       pixels are updated. The database splits walls by band rows and fills
+       interiors with fill records (findings A1 to A5).
+     - split wall and rectangle with fill against the model and against an
+       independent height map
      - |run-N1|
    * - N2
      - Tile A renders into buffer 0 while buffer 1 drains the tile before
@@ -230,6 +234,70 @@ The run column names the testbench or flow run that covers each finding.
      - core reset in mid-render and in mid-drain, with the testbench's
        source and sink following the shared reset, then checked tiles
      - |run-N5|
+   * - A1
+     - A wall from (2, 1) to (22, 31) pixels split at (10, 13), each piece
+       with its own end points, gets ``nx`` = -27264 on the upper piece
+       against -27265 for the whole wall, so pixel (2, 2) reads ``d`` = 107
+       against 106. The lower piece's offset differs as well. A piece with its
+       own grown box also covers columns 2 to 29 where the whole wall covers
+       0 to 29.
+     - high
+     - fixed
+     - Pieces repeat the whole wall's end points, angle, depth and band
+       columns and differ only in their band rows.
+     - whole wall against split wall, identical tiles in the model and at
+       the tile port
+     - |run-A1|
+   * - A2
+     - At a rectangle's corner no pair of single rectangular bands gives
+       every pixel the nearer wall's profile. With a linear table, pixels
+       near the corner at (16, 24) force an overlap at (19, 16), which then
+       reads 6912 instead of 2944.
+     - high
+     - fixed
+     - Inside the overlap of two walls' grown boxes the database gives each
+       pixel to exactly one record and splits bands where needed. The
+       corner's shape is its choice.
+     - rectangle of walls and a fill against a height map computed from the
+       polygon, exact outside the corner overlaps and one wall's
+       contribution per pixel inside them
+     - |run-A2|
+   * - A3
+     - Masking at the bank write is bypassed by forwarding. A fill's last
+       segment (row 5, band columns 0 to 1) issues at ``t`` and another
+       edge's segment on the same word at ``t+1``. The second takes the
+       first's forwarded sum, in which lanes 2 and 3 hold ``p + 0x1000``
+       though the bank kept ``p``, and writes that back.
+     - high
+     - fixed
+     - A masked lane enters depth scaling with a profile of zero, so its
+       height is zero ahead of the accumulator and every forwarded sum is
+       right.
+     - two edges with different masks on one bank word in consecutive
+       cycles, and lanes masked on both sides of a band in one segment
+     - |run-A3|
+   * - A4
+     - From a tile's last segment to the next first segment in the same
+       buffer takes 272 cycles. With 256 segments a tile, two tiles take
+       255 + 272 cycles and the rate is 12 x 256 / 263.5 = 11.66, under the
+       11.7 required.
+     - medium
+     - fixed
+     - The sustained workload holds at least 272 segments a tile (the case
+       holds 288).
+     - the workload run's throughput figure
+     - |run-A4|
+   * - A5
+     - The generator of the normal case filled bits 87 to 127 of each record
+       with random values. With the band in bits 87 to 109, about half of
+       those records would carry a random band, some of them empty, and the
+       run fails. A decompressor doing the same would fail too.
+     - high
+     - fixed
+     - Bit 87 must be clear unless a band is meant, and random reserved bits
+       keep to bits 110 to 127.
+     - the normal run with random reserved bits
+     - |run-A5|
 
 .. |run-R1| replace:: bench run ``test=back_to_back``
 .. |run-R2| replace:: bench run ``test=core_reset``; gate-level simulation from random starts and all ones (sign-off gatesim)
@@ -243,8 +311,13 @@ The run column names the testbench or flow run that covers each finding.
 .. |run-R10| replace:: bench run ``test=overlap``; routed timing at SS through the regfile read data (runs, routed block)
 .. |run-R11| replace:: sign-off clocks check on the routed block: port registers within 20.8 ps of the mean, limit 34 ps (runs, whole sign-off runs)
 .. |run-R12| replace:: global route with 3 edges one track over derated capacity, and 1,903 hold buffers of which 7 at macro inputs (runs, global route and routed block)
-.. |run-N1| replace:: open, listed in ``signoff/pending`` as ``band_rule``
+.. |run-N1| replace:: bench run ``test=overlap`` with the bands case; model unit tests (``tests/test_model.py``)
 .. |run-N2| replace:: bench run ``test=backpressure`` (holds until both buffers fill, then the next tile waits)
 .. |run-N3| replace:: bench run ``test=ring``
 .. |run-N4| replace:: bench run ``test=table_commit``
 .. |run-N5| replace:: bench run ``test=core_reset``
+.. |run-A1| replace:: model unit tests, split walls; bench run ``test=overlap``, bands tiles 0 and 1 compared at the tile port
+.. |run-A2| replace:: model unit tests, rectangle against the polygon's height map; bench run ``test=overlap``, bands tile 2
+.. |run-A3| replace:: bench run ``test=overlap``, bands tile 4 streamed without gaps
+.. |run-A4| replace:: bench run ``test=workload``, ``FIGURE pixels_per_cycle``
+.. |run-A5| replace:: bench run ``test=normal``

@@ -164,8 +164,11 @@ Edge stream
 -----------
 
 The edge stream follows AXI4-Stream. A record is transferred at a rising edge
-of ``clk`` at which ``edge_tvalid`` and ``edge_tready`` are both high. Bits 127
-to 87 of a record are ignored. ``edge_tlast`` marks the last record of a tile,
+of ``clk`` at which ``edge_tvalid`` and ``edge_tready`` are both high. Bits 87
+to 109 of a record carry its band (Render engine specification, Edge record),
+and bits 110 to 127 are ignored. The source must keep bit 87 clear unless it
+means a band, and a generator that fills reserved bits with random values must
+keep to bits 110 to 127. ``edge_tlast`` marks the last record of a tile,
 so a tile is every record up to and including one with ``edge_tlast``. A tile
 holds one record or more. A tile whose records touch no pixel still returns as
 a tile pair of zeros.

@@ -6,9 +6,8 @@ tiles, one for chrome and one for etched quartz, and streams each finished
 tile pair to the comparator while the next pair renders. It is one flat
 block, ``render_engine``, on ASAP7, closed at 680 ps at the slow corner
 (SS, 0.63 V, 100 C). Twelve pixel lanes (``LANES`` = 12) evaluate a
-12-pixel row segment in every cycle. A 64-pixel row takes six segments, the
-last of which covers four pixels, so a full row gives 64/6 = 10.7 pixel
-updates a cycle when the edge stream keeps the engine busy.
+12-pixel row segment in every cycle and update the pixels of the segment
+that lie in the edge's band.
 
 The ports and registers are listed in the interface description (Render
 engine interface). This document gives the function bit by bit, the
@@ -83,7 +82,17 @@ An edge record is one 128-bit beat of the edge stream.
      - sidewall angle (table row)
    * - 86
      - layer (0 chrome, 1 quartz)
-   * - 127:87
+   * - 87
+     - band valid
+   * - 93:88
+     - band first column
+   * - 99:94
+     - band last column
+   * - 104:100
+     - band first row
+   * - 109:105
+     - band last row
+   * - 127:110
      - reserved, ignored
 
 ``edge_tlast`` marks the last record of a tile. The edge runs from
@@ -129,32 +138,43 @@ It is positive on the side that ``n`` points to.
 Influence band
 ~~~~~~~~~~~~~~
 
-The band is the edge's bounding box grown by the table's half-span of
-8 pixels (2048) on every side, taken in whole pixels whose centres lie
-inside it, and clipped to the tile::
+The band is the box of pixels that an edge updates. With the band valid bit
+set, the band is the record's own box, from the first to the last column and
+from the first to the last row, inclusive. With the bit clear, the band fields
+are ignored and the band is the edge's bounding box grown by the table's
+half-span of 8 pixels (2048) on every side, taken in whole pixels whose
+centres lie inside it, and clipped to the tile::
 
     col_first = max(0,  (min(x0, x1) - 2048 + 127) >>> 8)
     col_last  = min(63, (max(x0, x1) + 2048 - 128) >>> 8)
     row_first = max(0,  (min(y0, y1) - 2048 + 127) >>> 8)
     row_last  = min(31, (max(y0, y1) + 2048 - 128) >>> 8)
 
-The band is empty when ``col_first > col_last``, ``row_first > row_last``
-or the edge is zero-length. Otherwise the edge covers the segments
-``col_first div LANES`` to ``col_last div LANES`` of each row from ``row_first`` to
-``row_last``. Every pixel of a covered segment is updated, including those
-outside ``col_first`` to ``col_last``.
+The band fields cannot leave the tile. Either band is empty when
+``col_first > col_last`` or ``row_first > row_last``, and a zero-length edge
+updates nothing, band or not. The source must keep the valid bit clear unless
+it means a band.
 
 Segments
 --------
 
 A segment is one row ``y`` and one segment column ``s`` (0 to 5). Lane
-``i`` (0 to 11) of the segment evaluates pixel ``x = 12s + i``. Lanes whose
-pixel lies beyond column 63 (lanes 4 to 11 of column 5) are masked and write
-nothing. The sequencer
-issues an edge's segments row by row, from ``row_first`` down to
+``i`` (0 to 11) of the segment evaluates pixel ``x = 12s + i``. The sequencer
+issues the segment columns ``col_first div 12`` to ``col_last div 12`` of each
+row from ``row_first`` to ``row_last``, so every issued segment holds at least
+one band pixel. It issues them row by row, from ``row_first`` down to
 ``row_last``, and within a row from the lowest segment column to the
 highest, one segment a cycle. Segments of the next edge follow without a
 gap when its table row is ready.
+
+Each segment carries a lane mask, which is set for the lanes whose pixel lies
+from ``col_first`` to ``col_last``. Lanes beyond column 63 (lanes 4 to 11 of
+column 5) are never set. A masked lane enters depth scaling with ``p = 0``, so
+its height is zero and its pixel is written back unchanged. Only band pixels
+change, and the heights do not depend on ``LANES``. The mask acts ahead of the
+accumulator rather than at the bank write, because the accumulator forwards
+the sum of one segment to the next segment on the same bank word before the
+first is written.
 
 An edge with an empty band issues nothing. If it carries ``edge_tlast``, a
 tile-end marker takes one issue slot in place of a segment, so an empty
@@ -162,10 +182,51 @@ tile, or a tile whose last record misses it, still completes. The last
 segment of a non-empty edge with ``edge_tlast`` carries the tile end
 itself.
 
+Throughput
+~~~~~~~~~~
+
+Throughput is counted in band pixels updated a cycle. A band whose columns
+fill whole segments gives 12 a cycle. A band that spans whole tile rows
+takes six segments a row, the last of which holds four pixels, so it gives
+64/6 = 10.7 a cycle. A vertical wall's band of 17 columns takes two or three
+segments a row, depending on where it starts, and gives 8.5 or 5.7 a cycle.
+
+The sustained workload is records whose bands are four whole segments each,
+sent without gaps to a comparator that is always ready, over at least four
+tiles. From a tile's last segment to the first segment of the next tile in
+the same buffer takes about 272 cycles (tile end, drain of 256 beats and
+zeroing), so each tile holds at least 272 segments for the rendering and not
+the drain to set the rate. The requirement is 11.7 band pixels a cycle, 97.5%
+of one full segment a cycle.
+
+Database rules
+~~~~~~~~~~~~~~
+
+The engine checks none of the following rules. They are rules for the records
+that the database sends.
+
+- A straight wall split at a vertex is sent as pieces that repeat the whole
+  wall's end points, angle, depth and band columns and differ only in their
+  band rows, which share no row. The piece below the vertex owns the rows
+  whose centres lie below it. Every piece then gets the same normal, offset
+  and distances, so the wall renders the same whole or split. Pieces with
+  their own end points do not, because the rounded normal and offset differ
+  in the last bit.
+- A region farther than 8 pixels from every wall is filled by a record whose
+  line lies at least 2048 (8 pixels) from every band pixel on the inside, so
+  every band pixel takes entry 15 at fraction 255. The fill's table row must
+  give ``p = 65535`` there. ``RND(65535*depth, 16)`` equals ``depth`` for
+  every 16-bit depth, so a fill adds exactly its depth. A tile wholly inside
+  chrome is one fill record a layer (192 segments).
+- Where the grown boxes of two walls overlap at a corner, each pixel of the
+  overlap is given to exactly one record, and a wall's band is split into
+  pieces where needed, so no pixel is counted twice. The choice of owner sets
+  the corner's shape.
+
 Pixel function
 --------------
 
-For every lane of a segment:
+For every band pixel of a segment:
 
 1. ``d`` as above.
 2. ``t = min(max(d, -2048), 2047) + 2048`` (0 to 4095). The table entry is
@@ -218,7 +279,7 @@ the bank is written at the clock edge that ends cycle 10.
      - content
    * - 0
      - issue
-     - segment (row, column, layer, buffer, first, tile end, marker)
+     - segment (row, column, lane mask, layer, buffer, first, tile end, marker)
    * - 1
      - distance 1
      - partial products of ``nx*px`` and ``ny*py``
@@ -236,7 +297,7 @@ the bank is written at the clock edge that ends cycle 10.
      - ``k*fraction``, ``v``
    * - 6
      - interpolation 2
-     - ``p``
+     - ``p``, zero for a masked lane
    * - 7
      - scaling 1
      - ``p*depth``; bank read address to the macros
@@ -259,7 +320,8 @@ segment is issued, the table row when it enters the clamp stage (so the row
 is at the entry multiplexers during the clamp cycle), and the depth when it
 enters interpolation 2. Each set is loaded from the one before it, so two
 edges in the pipeline never see each other's fields. Layer, buffer and
-tile end travel with the segment.
+tile end travel with the segment, and each lane's mask bit travels with it
+in the lane up to interpolation 2.
 
 The broadcast registers of the issue stage (normal, offset, depth, row and
 column) and of the lane array (table row and the two depth copies) feed
