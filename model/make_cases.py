@@ -233,6 +233,31 @@ def case_normal(generator):
     return records
 
 
+def reciprocal_index(edge):
+    square = (edge.x1 - edge.x0) ** 2 + (edge.y1 - edge.y0) ** 2
+    return ((square << (2 * model.normal_exponent(square))) >> 18) >> 9
+
+
+# one short edge for each entry of the reciprocal square-root table, back to back, each with a band
+# inside one segment around its start
+def case_reciprocal_sweep(generator):
+    records = []
+    for index in range(32, 128):
+        while True:
+            x0 = generator.randint(256 * 4, 256 * 60 - 1)
+            y0 = generator.randint(0, 256 * 32 - 1)
+            edge = model.EdgeRecord(x0, y0, x0 + generator.randint(-4000, 4000), y0 + generator.randint(-4000, 4000),
+                                    random_depth(generator, 0), generator.randint(0, 63), generator.randint(0, 1))
+            if edge.x0 != edge.x1 or edge.y0 != edge.y1:
+                if reciprocal_index(edge) == index:
+                    break
+        column = x0 >> 8
+        segment = column // LANES
+        band = model.Band(y0 >> 8, y0 >> 8, max(column - 4, LANES * segment), min(column + 4, LANES * segment + LANES - 1))
+        records.append(dataclasses.replace(edge, depth=random_depth(generator, edge.layer), band=band))
+    return as_tile(records)
+
+
 CORNERS = [
     ((0, 0), (0, 0)), ((0, 0), (LAST, LAST)), ((31, 31), (0, 0)), ((31, 31), (LAST, LAST)),
     ((0, 1), (0, 0)), ((0, 0), (LAST - 1, LAST)), ((30, 31), (LAST, LAST)), ((31, 31), (0, 1)),
@@ -450,6 +475,13 @@ def case_bands(table):
 
 # checks
 
+def check_reciprocal_coverage(cases):
+    seen = {reciprocal_index(edge) for records in cases.values() for edge in records
+            if model.issue_band(edge) is not None}
+    missing = sorted(set(range(32, 128)) - seen)
+    assert not missing, f"no case reaches reciprocal table entries {missing}"
+
+
 def check_clamp_coverage(records, table):
     seen = {lane.distance for edge in records for lane in model.edge_lanes(edge, table)}
     missing = [distance for distance in CLAMP_DISTANCES if distance not in seen]
@@ -513,7 +545,7 @@ def build_cases():
     table = build_table()
     cases = {
         "normal": case_normal(random.Random(101)),
-        "back_to_back": case_back_to_back(random.Random(102), table),
+        "back_to_back": case_back_to_back(random.Random(102), table) + case_reciprocal_sweep(random.Random(110)),
         "overlap": case_overlap(random.Random(103), table),
         "empty_tile": case_empty_tile(random.Random(104)),
         "clamp": case_clamp(),
@@ -524,6 +556,7 @@ def build_cases():
     }
     check_clamp_coverage(cases["clamp"], table)
     check_overlap_gaps(cases["overlap"], table)
+    check_reciprocal_coverage(cases)
     return cases, table
 
 
