@@ -4,17 +4,17 @@ render_engine,bench_idle_end_ns,28341.4
 render_engine,bench_idle_start_ns,26140.9
 render_engine,bench_load_end_ns,25380
 render_engine,bench_load_start_ns,24792.5
-render_engine,bench_pixels_per_cycle,10.907
-render_engine,cell_area_um2,8318.5
+render_engine,bench_pixels_per_cycle,12
+render_engine,cell_area_um2,8444.75
 render_engine,core_area_um2,20556
 render_engine,die_area_um2,21849.8
 render_engine,excepted_endpoints,864
 render_engine,exceptions,8
-render_engine,hold_slack_ns,0.009864
+render_engine,hold_slack_ns,0.00979
 render_engine,max_delays_ns,0.68
 render_engine,period_ns,0.68
-render_engine,power_mw,201.423
-render_engine,setup_slack_ns,0.017428
-render_engine,synth_cells,46975
-render_engine,timed_endpoints,39632
-render_engine,wire_length_um,429963
+render_engine,power_mw,204.554
+render_engine,setup_slack_ns,0.015857
+render_engine,synth_cells,47353
+render_engine,timed_endpoints,40862
+render_engine,wire_length_um,443317
