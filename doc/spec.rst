@@ -598,14 +598,14 @@ Pins
      - ``tile_*``
      - 260
      - M4
-     - between the bank rows, 2 um clear of each (63.0 um)
+     - between the bank rows, 2 um clear of each (41.4 um)
    * - south
      - ``clk``, ``rst_n``, ``ring_*``, ``scan_*``
      - 138
      - M5
      - the west half
 
-The tile pins stand about 0.24 um apart, five M4 tracks. The registers of the
+The tile pins stand about 0.16 um apart on average. The registers of the
 edge skid buffer, the drain's output and the ring node stand near their pins.
 
 Clock tree
@@ -919,9 +919,9 @@ chain with this expectation.
 In shift mode ``scan_en`` is high, both clocks run at 10 ns, and every clock
 gate passes the clock through its test enable, which is tied to ``scan_en``.
 In functional mode ``scan_en`` is held low. The ring chain holds every flop of
-the ring domain, the 512 staging bits among them, so at about 650 flops it is
-longer than the core chains of about 490 (estimates), and it sets the shift
-time.
+the ring domain, the 512 staging bits among them, so at 647 flops it is
+longer than the core chains of 551 flops each (final netlist at ``d4ffeec``),
+and it sets the shift time.
 
 Sizing
 ------
@@ -951,5 +951,6 @@ split carry-save trees and the ingest shares its multipliers over the four
 cycles of an edge. Placement adds taps, scan, clock and repair buffers, so
 the placed count is expected about a fifth above the synthesized one: near
 45,000 at 8 lanes and 57,000 at 12. Four lanes would be further still and
-could not reach the throughput goal of 7.8 pixel updates a cycle. The
-figures are from the synthesis run recorded in the run table.
+could not reach the throughput goal. With 12 lanes the goal is 11.7 band
+pixels a cycle. The figures are from the synthesis run recorded in the run
+table.

@@ -252,3 +252,30 @@ on global routes in parentheses. Each row names its record.
      - n/a
      - n/a
      - broadcast_clones.rst
+   * - record bands and lane masks, outline from the synthesized area (22,045 um2, over the frozen outline)
+     - final
+     - +12.6 (flow)
+     - 0
+     - +9.8 at FF (flow)
+     - n/a
+     - 0
+     - n/a
+     - band_masks.rst
+   * - record bands and lane masks, frozen outline
+     - final
+     - +11.8 (flow)
+     - 0
+     - +10.6 at FF (flow)
+     - n/a
+     - 0
+     - n/a
+     - band_masks.rst
+   * - whole sign-off with bands and masks (recorded)
+     - sign-off, PASS
+     - +15.9
+     - 0
+     - +9.8 at FF, +24.4 at SS
+     - n/a
+     - 0
+     - 14,344
+     - band_masks.rst

@@ -14,8 +14,8 @@ Timing
 ------
 
 On the placement of this block 29 of the 641 broadcast registers qualify (the
-24 scaling depth digits, six ``issue_column`` bits and two ``issue_row``
-bits), which gives 80 copies, each with an inverter for its loads of the other
+24 scaling depth digits and five bits of ``issue_column`` and ``issue_row``),
+which gives 80 copies, each with an inverter for its loads of the other
 polarity. Four earlier placements with different seeds were compared without
 and with copies:
 
