@@ -554,7 +554,8 @@ Figures and estimates
 
 The figures below are from the whole sign-off run at commit ``d4ffeec`` on the
 block of the frozen outline, which ended in SIGNOFF PASS (Record bands and lane
-masks, Sign-off).
+masks, Sign-off). The release run at ``869da0d`` built the same block from a
+clean checkout and gave the same figures (Release 1.0 run).
 
 .. list-table::
    :header-rows: 1

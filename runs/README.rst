@@ -279,3 +279,21 @@ on global routes in parentheses. Each row names its record.
      - 0
      - 14,344
      - band_masks.rst
+   * - release 1.0, make signoff from a clean checkout
+     - sign-off, PASS, every own check passing
+     - +15.9
+     - 0
+     - +9.8 at FF, +24.4 at SS
+     - n/a
+     - 0
+     - 14,344
+     - release_1_0.rst
+   * - release 1.0, release bars
+     - sign-off, PASS
+     - +15.9
+     - 0
+     - +9.8 at FF, +24.4 at SS
+     - n/a
+     - 0
+     - 14,344
+     - release_1_0.rst

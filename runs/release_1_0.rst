@@ -1,0 +1,101 @@
+Release 1.0 run
+===============
+
+The release was built once from a clean checkout of commit ``869da0d`` with
+an empty ``build/``, by ``make signoff``. That target builds the block from
+synthesis to the final GDS, writes the hand-off views, runs the whole
+sign-off and then every own check. It took 22 minutes 43 seconds on 8
+threads and ended with exit status 0::
+
+    SIGNOFF PASS render_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every one of the 106 figures of the sign-off report equals that of the
+recorded run at ``d4ffeec`` except the RTL simulation's run time (1.171
+against 1.172 s), so the flow repeated the recorded block exactly.
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - floorplan (``make check_floorplan``)
+     - pass: die 186.89 x 116.91 um, core 182.57 x 112.59 um, starting
+       utilization 63.6%, placed 69.1%, chains checked
+   * - threshold share (``make check_vt``)
+     - pass: SLVT 8,697 of 54,704 cells (15.9%)
+   * - route (``make check_route``)
+     - pass: 0 items, 0 failing, 0 pending
+   * - clone trace (``make check_clones``)
+     - pass: 79 copies of 29 registers, 0 faults
+   * - copy proof (``make clone_proof``)
+     - pass: all 79 copies hold their registers' values once both have been
+       clocked, from any start
+   * - clock report (``make clocks``)
+     - core port registers within 18.5 ps of their mean at SS, ring port
+       registers within 4.5 ps
+   * - idle power (``make idle_power``)
+     - pass: 3.23% of the standard-cell power under load
+   * - views (``make check_views``)
+     - pass: 529 ports agree in the abstract, the netlist and both timing
+       models
+   * - equivalence and scan (``make ci_checks``)
+     - pass: the routed netlist with its copies merged is equivalent to the
+       RTL (2,787 points), both bad netlists differ as they must, all 16
+       chains shift, and the broken chain fails as it must
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack at SS
+     - +15.9 ps
+   * - hold slack at FF and SS
+     - +9.8 ps, +24.4 ps
+   * - port registers from the mean clock arrival
+     - 22.4 ps (limit 34 ps)
+   * - static IR drop, worse rail
+     - 2.32% (16.2 mV, VDD)
+   * - power at TT, sustained workload
+     - 204.6 mW, of which 160.3 mW in the memories
+   * - band pixels a cycle, sustained workload
+     - 12.000
+   * - die area
+     - 21,849.8 um2 (186.894 x 116.910 um)
+   * - placed cells
+     - 54,704
+   * - router violations and DRC markers outside the stock rules
+     - 0 and 0
+   * - coverage, lines and branches
+     - 100%, 99.8%
+   * - mutants caught, all and control logic
+     - 96.7% (29 of 30), 95% (19 of 20)
+
+Release bars
+------------
+
+``signoff run signoff/render_engine.toml --release`` on the same build took
+14 minutes 35 seconds and gave::
+
+    SIGNOFF PASS render_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with the same figures, the record check passing on all 21 recorded figures
+and both goals met. ``signoff/pending`` was empty, so nothing was left open.
+
+Not covered
+-----------
+
+The DRC deck runs on a sample of the die's windows, 46 of 228 in each run.
+Two more runs of the DRC check alone on the release build, with other draws
+(``--only drc --seed 2`` and ``--seed 3``), also passed. Which windows the
+three draws share was not worked out, so the union is not known, and the rest
+of the die has not been checked by the deck.
+
+The two mutant survivors of the bench remain (runs, record bands and lane
+masks, Mutants), and power and IR drop rest on the memories' abstract models.
