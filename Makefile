@@ -33,8 +33,8 @@ FLOOR_FILES := flow/config.mk flow/write_def.tcl flow/floorplan.tcl flow/scan_sw
 	flow/taps.tcl flow/pdn.tcl
 PLACE_FILES := flow/config.mk flow/write_def.tcl flow/clone_broadcast.tcl flow/scan_stitch.tcl flow/place_timing.tcl
 CTS_FILES   := flow/config.mk flow/write_def.tcl flow/clock_prepare.tcl flow/clock_finish.tcl $(CONSTRAINTS)
-GRT_FILES   := flow/config.mk flow/write_def.tcl flow/route_prepare.tcl
-ROUTE_FILES := flow/config.mk flow/write_def.tcl flow/route_finish.tcl
+GRT_FILES   := flow/config.mk flow/write_def.tcl tools/route_prepare.tcl
+ROUTE_FILES := flow/config.mk flow/write_def.tcl tools/route_finish.tcl
 FINAL_FILES := flow/config.mk flow/write_def.tcl flow/final_prepare.tcl flow/final_timing.tcl $(CONSTRAINTS)
 
 # the flow's Liberty files of each corner, for sessions of our own

@@ -51,11 +51,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 10
 
 # global route
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_prepare.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/tools/route_prepare.tcl
 
 # detailed route
 export DETAILED_ROUTE_ARGS   = -droute_end_iter 64 -verbose 1 -spread_off_track
-export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_finish.tcl
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/route_finish.tcl
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_prepare.tcl
