@@ -21,6 +21,8 @@ GRT_DEF     := $(BUILD)/grt/$(DESIGN).def
 ROUTE_DEF   := $(BUILD)/route/$(DESIGN).def
 FINAL_DEF   := $(BUILD)/final/$(DESIGN).def
 PICTURE     := doc/layout.png
+PICTURE_ROUTED := doc/layout_routed.png
+DEF_FILE    ?= $(FINAL_DEF)
 
 # the layout flow
 ORFS_WORK    := $(abspath $(BUILD)/orfs)
@@ -184,13 +186,14 @@ clocks: $(CTS_DEF) scripts/clock_report.tcl
 		|| { tail -20 $(BUILD)/cts/clocks.log; exit 1; }
 	@cat $(BUILD)/cts/clocks.txt
 
-# picture of the routed block
-picture: $(PICTURE)
+# pictures of the placed and the routed block
+picture: $(PICTURE) $(PICTURE_ROUTED)
 
-$(PICTURE): $(FINAL_DEF) flow/picture.tcl
-	DEF_FILE=$(FINAL_DEF) PICTURE=$(BUILD)/layout.png PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
-		openroad -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
-	convert $(BUILD)/layout.png -colors 16 -strip $@
+$(PICTURE) $(PICTURE_ROUTED) &: $(DEF_FILE) flow/picture.tcl
+	DEF_FILE=$(DEF_FILE) PICTURE=$(BUILD)/layout.png PICTURE_ROUTED=$(BUILD)/layout_routed.png PLATFORM_DIR=$(PLATFORM_DIR) \
+		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
+	convert $(BUILD)/layout.png -resize 50% -colors 16 -strip $(PICTURE)
+	convert $(BUILD)/layout_routed.png -colors 16 -strip $(PICTURE_ROUTED)
 
 # sign-off's early checks of constraints and taps on the placed block
 early: $(PLACE_DEF)

@@ -7,9 +7,38 @@ foreach macro {fakeram_256x128 fakeregfile_128x64} {
 }
 read_def $::env(DEF_FILE)
 
-# cells, macros, pins and signal wires, without the power grid
-set view {
+set views {
     gui::fit
+    set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
+    set resolution [expr {$height / 320.0}]
+
+    # cells, macros and pins, without wiring or the power grid
+    gui::set_display_controls "*" visible false
+    gui::set_display_controls "Layers/*" visible true
+    gui::set_display_controls "Instances/*" visible true
+    gui::set_display_controls "Instances/Physical/Fill cell" visible false
+    gui::set_display_controls "Nets/*" visible true
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+    gui::set_display_controls "Shape Types/Pins" visible true
+
+    # The viewer draws the pin markers only with pin names on.
+    gui::set_display_controls "Shape Types/Pin Names" visible true
+
+    # macros, the SRAM in its own colour
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            gui::highlight_inst [$inst getName] [expr {[string match fakeram* [$master getName]] ? 2 : 1}]
+        }
+    }
+
+    # The viewer leaves out cells under a pixel tall, so this view is drawn
+    # at twice the scale and halved by make.
+    save_image -resolution [expr {$resolution / 2}] $::env(PICTURE)
+    gui::clear_highlights -1
+
+    # cells, macros, pins and signal wires, without the power grid
     gui::set_display_controls "*" visible false
     gui::set_display_controls "Layers/*" visible true
     gui::set_display_controls "Instances/*" visible true
@@ -18,7 +47,6 @@ set view {
     gui::set_display_controls "Nets/Power" visible false
     gui::set_display_controls "Nets/Ground" visible false
     gui::set_display_controls "Misc/Detailed view" visible true
-    set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
-    save_image -resolution [expr {$height / 320.0}] $::env(PICTURE)
+    save_image -resolution $resolution $::env(PICTURE_ROUTED)
 }
-gui::show $view false
+gui::show $views false
