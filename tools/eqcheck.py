@@ -65,7 +65,7 @@ def drop_output(netlist, top, port):
 
 
 def run(arguments):
-    design = json.loads(need(ROOT / "design.json", "design description").read_text())
+    design = json.loads(need(ROOT / arguments.design, "design description").read_text())
     top = design["top"]
     sources = [need(ROOT / name, "RTL file") for name in design["files"]]
     macros = design.get("macros", [])
@@ -218,6 +218,7 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("stages")
     parser.add_argument("--name", help="working folder under build/eqcheck (synth, scan or bad by default)")
+    parser.add_argument("--design", default="design.json", help="design description with the top and the RTL files")
     parser.add_argument("--scan", action="store_true", help=f"hold {SCAN_ENABLE} at 0 and leave {SCAN_OUTPUT} out")
     parser.add_argument("--wall", type=int, default=1800, help="budget in seconds")
     parser.add_argument("--threads", type=int, default=4)
