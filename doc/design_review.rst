@@ -6,7 +6,9 @@ requirements by working concrete cases through it: area and pin counts against
 the floorplan, timing budgets across boundaries and corners, the clock and
 power plans, and the design's own hazards. Findings R1 to R12 come from that
 check and cases N1 to N5 from a later reading of the plan. Findings A1 to A5
-come from a reading of the record bands and lane masks that mend N1. A finding of high
+come from a reading of the record bands and lane masks that mend N1. Findings
+E1 to E3 come from a reading of the memory hold that release 1.1 adds to the
+released design as an ECO. A finding of high
 severity makes the block fail its function or a target in normal use. One of
 medium severity does so only at a mode change, a reset or a rare input.
 
@@ -298,6 +300,59 @@ The run column names the testbench or flow run that covers each finding.
        keep to bits 110 to 127.
      - the normal run with random reserved bits
      - |run-A5|
+   * - E1
+     - A bench case raises ``scan_en`` and sends a table commit. Sign-off
+       replays every bench run at gate level on the scan-inserted netlist,
+       where ``scan_en`` drives the SE pin of all 8,912 scan flops. The ring
+       node's input register shifts instead of capturing, no response comes
+       and the run fails. With ``scan_en`` kept at 0 there instead, the commit
+       writes and the check that the row is unchanged fails.
+     - medium
+     - fixed
+     - The sign-off bench keeps ``scan_en`` low in every run. The interface
+       states only that while ``scan_en`` is high every flop shifts, the
+       ports carry no defined value and no macro is read or written. The hold
+       is tested in the gate-level scan shift simulation, and an RTL case may
+       go in a separate bench that the gate-level runs do not replay.
+     - the sign-off bench with ``scan_en`` low in every run, and its
+       gate-level runs, unchanged, on the ECO netlist
+     - |run-E1|
+   * - E2
+     - After the last unload ``u_table.sram_enable`` and
+       ``u_table.sram_write`` can hold ones. A hold on ``scan_en`` alone
+       releases as ``scan_en`` falls, and since the core logic resets
+       synchronously, the first clock edge writes a shifted word into the
+       table at the same edge that clears them, even with ``rst_n`` already
+       low. A capture of two pulses also writes, the first setting the
+       enables from the commit state and the second writing.
+     - medium
+     - fixed
+     - The hold is ``scan_en`` or the active output of the core reset
+       synchronizer. The test program asserts ``rst_n`` before ``scan_en``
+       falls, uses one capture pulse a load, and loads zero into the table
+       store's enable registers and the commit state.
+     - gate-level scan shift simulation with the memory check: it counts the
+       macro enables high at a clock edge during the flush, then asserts
+       ``rst_n``, lowers ``scan_en``, runs the clock through the reset
+       release and compares the table SRAM with its contents before the
+       test, and must fail on the release 1.0 netlist and pass on the ECO
+       netlist
+     - |run-E2|
+   * - E3
+     - A commit accepted at edge ``t`` writes words 0 and 1 at ``t+1`` and
+       ``t+2``, and ``scan_en`` rises before ``t+3``. The hold keeps entries
+       8 to 15 of the old row, so after the test that angle is half old and
+       half new and nothing reports it, against the rule that no edge reads
+       a mixed row.
+     - medium
+     - fixed
+     - ``scan_en`` rises only with the ring and the engine idle. A commit
+       outstanding when it rises leaves its row undefined, and the angle is
+       committed again, as after a core reset that cuts a commit.
+     - none in the engine, which does not check the rule. It is a rule of
+       the test program, stated in the interface's ordering and collisions
+       table and in the integration notes' scan section.
+     - |run-E3|
 
 .. |run-R1| replace:: bench run ``test=back_to_back``
 .. |run-R2| replace:: bench run ``test=core_reset``; gate-level simulation from random starts and all ones (sign-off gatesim)
@@ -321,3 +376,6 @@ The run column names the testbench or flow run that covers each finding.
 .. |run-A3| replace:: bench run ``test=overlap``, bands tile 4 streamed without gaps
 .. |run-A4| replace:: bench run ``test=workload``, ``FIGURE pixels_per_cycle``
 .. |run-A5| replace:: bench run ``test=normal``
+.. |run-E1| replace:: every bench run with ``scan_en`` low; sign-off gatesim of the unchanged bench on the ECO netlist (runs, memory hold ECO)
+.. |run-E2| replace:: gate-level scan shift simulation with the memory check, failing on the release 1.0 netlist and passing on the ECO netlist (runs, memory hold ECO)
+.. |run-E3| replace:: none; Render engine interface, Ordering and collisions, and Render engine integration notes, Scan

@@ -306,6 +306,12 @@ registers have no reset, so each angle that an edge uses must be committed
 before the first such edge. The full reset behaviour is given in Render engine
 interface, Resets, and in Render engine specification, Resets.
 
+A scan test ends with both resets. ``rst_n`` must be asserted before
+``scan_en`` falls, and ``clk`` must run through the release of the core reset.
+The core logic resets synchronously, and until the first clock edge in reset
+the table store's enable registers may still hold shifted ones. Only the core
+reset then keeps them off the table SRAM (see Scan).
+
 Power
 -----
 
@@ -418,10 +424,53 @@ slew and fanout only.
 
 Shift loads a register copy and its register independently, so a scan test
 must be followed by a core reset before rendering, as after power-up (Render
-engine specification, Pipeline). Shift also clocks the 17 macros, and
-``scan_en`` does not hold their enables, so shifted values can write the table
-SRAM and the banks. After a scan test both resets must be applied and the
-table rows committed again, as at power-up.
+engine specification, Pipeline).
+
+Shift also clocks the 17 macros. In release 1.0 ``scan_en`` does not hold their
+enables, so shifted values write the table SRAM and the banks, and after a scan
+test every engine must be reset and its 64 table rows committed again, as at
+power-up. Release 1.1 holds the enables of all 17 macros low while ``scan_en``
+is high or the core reset is active (Render engine specification, Test). The
+table then survives a scan test that keeps the rules below, and the engine
+renders again after both resets without a reload. The banks are zeroed by the
+bank clear after the core reset, as before.
+
+Scan test program
+~~~~~~~~~~~~~~~~~
+
+The test program keeps these rules, which the engine does not check (Render
+engine interface, Scan test).
+
+- ``scan_en`` rises only with the ring idle and the engine idle. The ring
+  master has no request outstanding, the decompressor offers no record, and
+  ``STATUS`` bits 0 and 1 read zero. A ``TABLE_COMMIT`` still outstanding
+  when ``scan_en`` rises leaves its row undefined, and that angle must be
+  staged and committed again after the test, as after a core reset that cuts
+  a commit (Render engine interface, Ordering and collisions).
+- While ``scan_en`` is high every flop shifts and the engine's ports carry no
+  defined value, so no ring word, edge record or tile beat is exchanged. The
+  decompressor offers nothing and the comparator ignores the tile port until
+  the test has ended, captures included. The words that leave the engine's
+  ring port reach the next node on the ring, which would take them as
+  requests. Every other engine on the ring is therefore in the same test or
+  holds ``ring_rst_n`` asserted, and the master sends nothing and ignores what
+  it receives.
+- Capture runs with ``scan_en`` low and the core out of reset, where the
+  macros are not held. A test that must keep the table uses one capture pulse
+  of ``clk`` for each load, and every load puts zero into the table store's
+  enable registers and the commit state, which Render engine interface, Scan
+  test lists by their RTL names. Each of their bits is one scan flop in the
+  netlist, whose instance name begins with the RTL name. The bit shifted in
+  for a zero follows from the flop's position in its chain, since every flop
+  inverts.
+- At the end of the test ``rst_n`` is asserted before ``scan_en`` falls and
+  stays asserted until ``scan_en`` is low. ``clk`` then runs through the
+  release of the core reset. ``ring_rst_n`` is applied as well, since the
+  ring domain has shifted too.
+
+After such a test the table holds its rows and the banks are clear once the
+bank clear has run. The staging registers hold shifted values, so a row must
+be staged again before it is committed.
 
 Timing models
 -------------

@@ -138,7 +138,8 @@ Ports
      - in
      - ``clk``
      - 340 ps in
-     - scan shift enable, held low in operation
+     - scan shift enable, held low in operation. While it is high no macro
+       is read or written.
    * - ``scan_in``
      - 16
      - in
@@ -158,7 +159,8 @@ count from the mean clock arrival at the block's registers, and every minimum
 delay is zero. The resets are asynchronous and are bounded to one core period
 instead of timed. Every input is driven by a ``BUFx4_ASAP7_75t_L`` and every
 output drives 5 fF. In scan shift (mode ``shift``) both clocks run at 10 ns,
-``scan_en`` is high, and every port has 5 ns of input and output delay.
+``scan_en`` is high, and every port has 5 ns of input and output delay. The
+rules of a scan test are given under Scan test.
 
 Edge stream
 -----------
@@ -378,9 +380,11 @@ within a cycle of a counter clear is counted is free.
 
 ``TABLE_COMMIT`` is answered with status 00 when the row was written and with
 status 01 when it was refused. The staging registers have no reset. They keep
-their contents across both resets and are unknown after power-up. The table
-SRAM is not reset either, so every angle that an edge uses must be committed
-after power-up. The table cannot be read back over the ring.
+their contents across both resets and are unknown after power-up and after a
+scan test, which shifts them. The table SRAM is not reset either, so every
+angle that an edge uses must be committed after power-up. A scan test that
+keeps the rules under Scan test leaves the table unchanged. The table cannot
+be read back over the ring.
 
 Resets
 ------
@@ -424,6 +428,10 @@ at a clock edge while its domain is in reset.
    * - ``TABLE_STAGE_j`` and the table
      - kept, except a row whose commit the reset cuts
      - kept
+   * - table SRAM and banks
+     - neither read nor written from the fall of ``rst_n`` until the domain
+       leaves reset
+     - unaffected
    * - request in the crossing
      - answered with status 10
      - dropped, with no response
@@ -449,6 +457,65 @@ the decompressor starts again at the first record of a tile, and the
 comparator discards every beat of a tile pair whose last quartz beat it had not
 received. Rendering and the tile stream therefore restart on a tile boundary
 at both ends.
+
+Scan test
+---------
+
+While ``scan_en`` is high every flop shifts, the functional ports carry no
+defined value, and no macro is read or written. No ring request, edge record
+or tile beat is exchanged in that state. Release 1.0 does not hold the macros,
+and a scan test there writes random words into the table and the banks.
+
+A scan test program keeps the following rules, which the engine does not
+check. Under them the table keeps its rows through the test.
+
+- ``scan_en`` rises only with the ring idle, with no request outstanding on
+  it, and the engine idle, with no record offered at the edge port and
+  ``STATUS`` bits 0 and 1 clear. A ``TABLE_COMMIT`` still outstanding when
+  ``scan_en`` rises leaves its row undefined (see Ordering and collisions).
+- Capture runs with ``scan_en`` low and the core out of reset, so the macros
+  are not held during it. A test that must keep the table uses one capture
+  pulse of ``clk`` for each load, and every load puts zero into the registers
+  listed below.
+- At the end of the test ``rst_n`` is asserted before ``scan_en`` falls and
+  stays asserted until ``scan_en`` is low. ``clk`` then runs through the
+  release of the core reset, which ends at the second or third rising edge
+  after ``rst_n`` rises. ``ring_rst_n`` is applied as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - register, loaded with zero
+     - role
+   * - ``u_table.sram_enable``
+     - drives ``ce_in`` of the table SRAM
+   * - ``u_table.sram_write``
+     - drives ``we_in`` of the table SRAM
+   * - ``u_table.commit_active``
+     - an accepted commit still has words to write
+   * - ``u_table.commit_seen``
+     - the table store has answered the commit request
+   * - ``u_registers.table_commit_valid``
+     - commit request from the core registers to the table store
+   * - ``u_registers.commit_step``
+     - commit sequence of the core registers, which raises
+       ``u_registers.table_commit_valid`` from step 2
+
+At the capture edge the table SRAM sees ``ce_in`` from ``u_table.sram_enable``,
+so with that register at zero it is neither read nor written, whatever the
+rest of the load holds. The capture can set the enable again, but the next
+clock edge comes after ``scan_en`` has risen, or during the core reset at the
+end of the test, and the hold covers both. The other registers at zero let no
+commit be accepted or continue at the capture, so ``u_table.sram_write`` stays
+zero. An edge that comes before the rise of ``scan_en`` has reached the
+gates, or a second capture pulse, can then at most read the table. With a
+commit request or an active commit loaded, a second pulse could write a word.
+
+After the test the table holds the rows it held before, the bank clear that
+follows the core reset has zeroed the banks, and the core registers hold their
+reset values. The staging registers hold shifted values, so a row is staged
+again before it is committed.
 
 Ordering and collisions
 -----------------------
@@ -501,6 +568,13 @@ Ordering and collisions
        taken effect in the core domain.
    * - a counter clear and a counted event in the same cycle
      - The outcome is free, as stated under Registers.
+   * - ``scan_en`` rising while a ``TABLE_COMMIT`` is outstanding
+     - Excluded by the rules under Scan test, and not checked by the engine.
+       The commit may have written part of its row when the macros are held,
+       and no response returns. The row is undefined after the test, and the
+       master commits that angle again, as after a core reset that cuts a
+       commit. The test shifts the staging registers, so the 16 entries are
+       staged again first.
    * - the edge and tile streams after a core reset
      - The decompressor resumes at the first record of a tile and the
        comparator discards an unfinished tile pair, since both share the core

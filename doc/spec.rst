@@ -264,6 +264,15 @@ cycles, during which no edge can start. A refused commit leaves the table
 unchanged and answers with an error. A row is therefore never read half old
 and half new.
 
+While ``scan_en`` is high or the core reset is active, the SRAM is neither
+read nor written. A gate beside its ``ce_in`` pin holds the pin low (see Test,
+Memory hold). The table therefore keeps its rows through a scan test that
+follows the rules of Render engine interface, Scan test, and need not be
+loaded again afterwards. A commit still outstanding when ``scan_en`` rises is
+cut like one cut by a core reset, and its row is undefined until it is
+committed again. Release 1.0 has no such hold, and a scan test there writes
+random words into the table.
+
 Pipeline
 --------
 
@@ -403,6 +412,14 @@ issue until the buffer is clear, so a tile never enters a buffer that still
 holds or drains an older tile. Tiles drain in the order they were
 rendered.
 
+While ``scan_en`` is high or the core reset is active, gates beside the
+``ren_in`` and ``wen_in`` pins of all 16 banks hold them low, so no bank is
+read or written (see Test, Memory hold). The bank clear is not affected,
+because it starts at the first edge after the core has left reset. Capture
+cycles of a scan test can still write the banks, so they hold no defined data
+after a test, and the bank clear that follows the core reset zeroes them as
+before.
+
 Drain
 -----
 
@@ -426,7 +443,8 @@ A core reset alone (``rst_n``) empties the ingest, sequencer, lanes,
 accumulator and drain, drops the tile in progress and any tile waiting to
 drain, and holds ``edge_tready`` and ``tile_tvalid`` low. When it ends, the
 engine writes zero to all 128 addresses of all 16 banks in parallel (128
-cycles) and then raises ``edge_tready``. The table contents and the ring
+cycles) and then raises ``edge_tready``. No macro is read or written while the
+core reset is active (see Test, Memory hold). The table contents and the ring
 domain are kept. A ring request caught in the crossing completes with an
 error response. The decompressor and the comparator share the core reset.
 After it, the decompressor resumes at the first record of a tile, and the
@@ -922,6 +940,92 @@ In functional mode ``scan_en`` is held low. The ring chain holds every flop of
 the ring domain, the 512 staging bits among them, so at 647 flops it is
 longer than the core chains of 551 flops each (final netlist at ``d4ffeec``),
 and it sets the shift time.
+
+Memory hold
+~~~~~~~~~~~
+
+In release 1.0 the 17 macros are free during scan shift. Every clock gate
+passes the clock, so the macros are clocked at 10 ns while their enables come
+from flops whose values change at every shift. A shift therefore reads the
+macros and writes random words into the table SRAM and the banks, and the 64
+table rows are lost by any scan test.
+
+Release 1.1 holds the macros. While ``scan_en`` is high or the core reset is
+active, no macro is read or written. The top forms
+
+::
+
+    memory_hold = scan_en || !core_reset_n
+
+where ``core_reset_n`` is the output of the core reset synchronizer
+``u_core_reset``, and passes it to the ``hold`` input of each memory wrapper
+(``table_sram`` and ``tile_bank``). A gate beside each enable pin holds the
+pin low while ``hold`` is high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - instance
+     - pins held
+     - enable from
+   * - table SRAM
+     - ``u_table.u_sram.u_macro``
+     - ``ce_in``
+     - register ``u_table.sram_enable``
+   * - banks 0 to 15
+     - ``u_buffers.g_bank[m].u_bank.u_macro``
+     - ``ren_in``, ``wen_in``
+     - the bank's render, drain and clear selects
+   * - all
+     -
+     - 33 pins
+     -
+
+The SRAM's ``we_in``, the addresses and the write data are not gated, since
+the SRAM does nothing while ``ce_in`` is low.
+
+The reset term is needed because the core logic resets synchronously. When
+``scan_en`` falls after the last unload, ``u_table.sram_enable`` and
+``u_table.sram_write`` may still hold shifted ones, and the first clock edge
+would write a shifted word into the table at the same edge that clears them.
+The synchronizer output falls as soon as ``rst_n`` falls. With ``rst_n``
+asserted before ``scan_en`` falls, the hold stays high until the edge at which
+the core leaves reset, and the registers are cleared at that edge at the
+latest, since the reset also sets the root gate's enable flop.
+
+Nothing else changes. The hold adds no flop, port or pin. With ``scan_en`` low
+and the core out of reset the block behaves as release 1.0, and the scan
+chains are those of release 1.0, with the same flops in the same order.
+
+Release 1.1 is built as an ECO on the routed database of release 1.0, whose
+RTL and scripts stay as they are. The RTL change is a patch applied to a copy
+of the RTL. The ECO adds one gate beside each of the 33 pins and the gate that
+forms the hold with its buffers, places them in free sites without moving any
+cell of release 1.0, and routes again only the nets whose pins changed. A
+path that a new gate leaves short of its margin is repaired by sizing or
+buffering on that path. The ECO block is signed off under its own
+configuration (``render_engine_eco``) with the limits of release 1.0, and its
+ports, pins, outline, placement and clock tree are those of release 1.0.
+
+In functional mode ``scan_en`` is held low by case analysis, so each enable
+path gains one gate, planned at about 15 ps at SS. Addresses and write data
+are not touched and keep their slack (see Macro clock pins). The path from the
+core reset synchronizer through the hold to the 33 pins is a new timed path at
+680 ps. The 50 ps of hold at the macro inputs gains the gate's delay. In shift
+mode ``scan_en`` has the 10 ns shift cycle to reach the gates, as it has to
+reach the scan flops. Both signed-off modes hold ``scan_en`` constant, so its
+arrival at the gates is not timed. The slack of the 33 enable pins before and
+after the ECO, the new reset path and the hold at the macro inputs are given
+in the run record of the ECO (runs, memory hold ECO).
+
+The scan shift simulation also checks the hold. It counts the macro enables
+that are high at a clock edge during the flush, then asserts ``rst_n``, lowers
+``scan_en``, runs the clock through the reset release and compares the table
+SRAM with its contents before the test. The check must fail on the release
+1.0 netlist and pass on the ECO netlist (runs, memory hold ECO). The rules
+that a scan test program must keep are given in Render engine interface, Scan
+test.
 
 Sizing
 ------
