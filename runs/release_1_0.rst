@@ -97,5 +97,12 @@ Two more runs of the DRC check alone on the release build, with other draws
 three draws share was not worked out, so the union is not known, and the rest
 of the die has not been checked by the deck.
 
+Sign-off's own ``rtl`` check is not a full proof. Its note reads "not a full
+proof: 296 of 29545 compare points rest on 20000 random cycles"
+(``u_ingest.u_descriptor.out_data[65]`` and 295 more), which the check covers
+with 64 random runs of 20,000 cycles and 0 differences. The same routed
+netlist, with its register copies merged, is proved equal to the RTL in full
+by the equivalence tool (2,787 points, ``make ci_checks``).
+
 The two mutant survivors of the bench remain (runs, record bands and lane
 masks, Mutants), and power and IR drop rest on the memories' abstract models.
