@@ -110,8 +110,9 @@ class Netlist:
 # registers of the RTL: the module behind each instance path and the signals it assigns in clocked blocks
 class Design:
     def __init__(self, path):
+        # file names count from the project's root, where the description may not lie
         description = json.loads(Path(path).read_text())
-        root = Path(path).parent
+        root = Path(__file__).resolve().parent.parent
         self.top = description["top"]
         self.modules = {}
         for file in description["files"]:
