@@ -1,0 +1,60 @@
+# setup and hold slack at the memories' enable pins, and through the hold gate where it exists
+# CORNER names the corner whose Liberty comes in LIBS; one corner a session.
+
+define_corners $::env(CORNER)
+foreach lib $::env(LIBS) {
+    read_liberty -corner $::env(CORNER) $lib
+}
+read_db $::env(FINAL_DB)
+read_spef $::env(FINAL_SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(MODE_SDC)
+set_propagated_clock [all_clocks]
+read_spef $::env(FINAL_SPEF)
+set block [ord::get_db_block]
+
+proc worst {side args} {
+    set paths [find_timing_paths -path_delay $side {*}$args]
+    if {![llength $paths]} {
+        return [list - -]
+    }
+    set path [lindex $paths 0]
+    return [list [format %.1f [get_property $path slack]] [get_full_name [get_property $path startpoint]]]
+}
+
+set report [open $::env(REPORT) w]
+puts $report "pin\tsetup_ps\thold_ps\tsetup_start"
+set pins 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni {fakeram_256x128 fakeregfile_128x64}} {
+        continue
+    }
+    foreach name {ce_in ren_in wen_in} {
+        if {[$inst findITerm $name] eq "NULL"} {
+            continue
+        }
+        set pin [get_pins "[$inst getName]/$name"]
+        lassign [worst max -to $pin] setup start
+        lassign [worst min -to $pin] hold
+        if {$setup eq "-" || $hold eq "-"} {
+            error "enable slack: no timed path to [$inst getName]/$name"
+        }
+        puts $report "[$inst getName]/$name\t$setup\t$hold\t$start"
+        incr pins
+    }
+}
+if {$pins != 33} {
+    error "enable slack: found $pins enable pins, expected 33"
+}
+
+# the reset synchronizer's path through the hold gate; scan_en is constant in this mode
+if {[$block findInst memory_hold_gate] ne "NULL"} {
+    set through [get_pins memory_hold_gate/B]
+    lassign [worst max -through $through] setup start
+    lassign [worst min -through $through] hold
+    if {$setup eq "-" || $hold eq "-"} {
+        error "enable slack: no timed path through memory_hold_gate/B"
+    }
+    puts $report "through memory_hold_gate/B\t$setup\t$hold\t$start"
+}
+close $report
