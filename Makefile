@@ -57,7 +57,7 @@ endef
 TIMED = /usr/bin/time -f "$(1) %e s" -a -o $(BUILD)/times.txt
 
 .PHONY: all synth floorplan place cts clocks grt route final paths picture early check_floorplan check_floorplan_bad FORCE
-all: synth floorplan place cts route final picture check_floorplan
+all: synth floorplan place cts route final picture check_floorplan eco
 
 # synthesis
 synth: $(NETLIST)
@@ -225,8 +225,8 @@ check_route_bad:
 # continuous integration: function checks, the flow at full size and the project's own checks, each seen to fail on a bad case
 CI_OUT := build/ci
 
-.PHONY: ci ci_function ci_flow ci_checks check_route check_route_bad
-ci: ci_function ci_flow ci_checks
+.PHONY: ci ci_function ci_flow ci_checks ci_eco check_route check_route_bad
+ci: ci_function ci_flow ci_checks ci_eco
 
 ci_function:
 	$(PYTHON) -m unittest
@@ -246,6 +246,11 @@ ci_checks: final
 		$(BUILD)/final/$(DESIGN).v $(BUILD)/synth/stages
 	$(SCAN_SHIFT) --db $(BUILD)/final/$(DESIGN).odb
 	$(SCAN_SHIFT) --db $(BUILD)/final/$(DESIGN).odb --broken cut
+
+# the ECO through detailed routing, its function checks, the proof of its netlist and the scan shift on both releases
+ci_eco: eco_final eco_synth
+	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/eco_function -j $(THREADS)
+	$(MAKE) --no-print-directory eco_equivalence eco_scan_shift
 
 # every register copy of the final netlist traced to its register and the RTL, and a hand-written
 # bad case that must fail on each kind of fault in it
@@ -298,13 +303,20 @@ idle_power: $(FINAL_DEF)
 idle_power_bad: $(FINAL_DEF)
 	$(IDLE_POWER) --def $(FINAL_DEF) --spef $(BUILD)/final/$(DESIGN).spef --netlist $(BUILD)/final/$(DESIGN).v --bad
 
-# whole sign-off of the final block, then the project's own checks; every step runs and any failure fails the target
-SIGNOFF_OUT := build/signoff/$(DESIGN)
-OWN_CHECKS  := check_floorplan check_vt check_route check_clones clone_proof clocks idle_power check_views ci_checks
+# the ECO of release 1.1
+include eco/eco.mk
+
+# whole sign-off of the final block and of the ECO, each followed by the project's own checks; every step runs
+# and any failure fails the target
+SIGNOFF_OUT     := build/signoff/$(DESIGN)
+ECO_SIGNOFF_OUT := build/signoff/$(DESIGN)_eco
+OWN_CHECKS      := check_floorplan check_vt check_route check_clones clone_proof clocks idle_power check_views ci_checks
 
 .PHONY: signoff idle_power idle_power_bad
-signoff: final views
+signoff: final views eco_final eco_synth eco_views
 	status=0; \
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) -j $(THREADS) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; done; \
+	signoff run signoff/$(DESIGN)_eco.toml --out $(ECO_SIGNOFF_OUT) -j $(THREADS) || status=1; \
+	for check in $(ECO_OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; done; \
 	exit $$status
