@@ -134,7 +134,7 @@ names = ["edge_tdata[110]", "edge_tdata[111]", "edge_tdata[112]", "edge_tdata[11
 reason = "bits 127 to 110 of an edge record are reserved and ignored"
 
 # own targets of the ECO: no start cell moved, resized or removed, and no more cells added than the
-# 33 enable gates, the hold gate and its 11 buffers
+# 33 enable gates, the hold gate and its 11 buffers; the frozen check also gives nets_rerouted
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -150,7 +150,3 @@ max = 0
 [[goal]]
 figure = "cells_added"
 max = 45
-
-[[goal]]
-figure = "nets_rerouted"
-value = "nets_rerouted"
