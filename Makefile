@@ -22,7 +22,7 @@ ROUTE_DEF   := $(BUILD)/route/$(DESIGN).def
 FINAL_DEF   := $(BUILD)/final/$(DESIGN).def
 PICTURE     := doc/layout.png
 PICTURE_ROUTED := doc/layout_routed.png
-DEF_FILE    ?= $(FINAL_DEF)
+DEF_FILE    ?= build/eco/final/$(DESIGN).def
 
 # the layout flow
 ORFS_WORK    := $(abspath $(BUILD)/orfs)
@@ -186,7 +186,7 @@ clocks: $(CTS_DEF) scripts/clock_report.tcl
 		|| { tail -20 $(BUILD)/cts/clocks.log; exit 1; }
 	@cat $(BUILD)/cts/clocks.txt
 
-# pictures of the placed and the routed block
+# pictures of the placed and the routed block of the current release
 picture: $(PICTURE) $(PICTURE_ROUTED)
 
 $(PICTURE) $(PICTURE_ROUTED) &: $(DEF_FILE) flow/picture.tcl

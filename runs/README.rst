@@ -297,3 +297,30 @@ on global routes in parentheses. Each row names its record.
      - 0
      - 14,344
      - release_1_0.rst
+   * - route hooks in the tools folder, flow rebuilt from the floorplan
+     - final, DEF, netlist and SPEF unchanged
+     - +11.8 (flow)
+     - 0
+     - +10.6 at FF (flow)
+     - n/a
+     - 0
+     - 14,344
+     - memory_hold.rst
+   * - memory hold ECO, first whole sign-off
+     - sign-off, FAIL on goals and record
+     - +15.9
+     - 0
+     - +9.8 at FF, +24.4 at SS
+     - n/a
+     - 0
+     - 14,347
+     - memory_hold.rst
+   * - memory hold ECO, whole sign-off (recorded)
+     - sign-off, PASS
+     - +15.9
+     - 0
+     - +9.8 at FF, +24.4 at SS
+     - n/a
+     - 0
+     - 14,347
+     - memory_hold.rst

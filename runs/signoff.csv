@@ -18,3 +18,22 @@ render_engine,setup_slack_ns,0.015857
 render_engine,synth_cells,47353
 render_engine,timed_endpoints,40862
 render_engine,wire_length_um,443317
+render_engine_eco,bench_cycles,41678
+render_engine_eco,bench_idle_end_ns,28341.4
+render_engine_eco,bench_idle_start_ns,26140.9
+render_engine_eco,bench_load_end_ns,25380
+render_engine_eco,bench_load_start_ns,24792.5
+render_engine_eco,bench_pixels_per_cycle,12
+render_engine_eco,cell_area_um2,8448.61
+render_engine_eco,core_area_um2,20556
+render_engine_eco,die_area_um2,21849.8
+render_engine_eco,excepted_endpoints,864
+render_engine_eco,exceptions,8
+render_engine_eco,hold_slack_ns,0.009791
+render_engine_eco,max_delays_ns,0.68
+render_engine_eco,period_ns,0.68
+render_engine_eco,power_mw,204.561
+render_engine_eco,setup_slack_ns,0.015857
+render_engine_eco,synth_cells,47556
+render_engine_eco,timed_endpoints,40829
+render_engine_eco,wire_length_um,443975
