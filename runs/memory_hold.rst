@@ -229,7 +229,7 @@ The first whole run (``signoff run signoff/render_engine_eco.toml``) passed 28
 checks and failed two: ``goals``, on a goal that only repeated the figure
 ``nets_rerouted`` ("nets_rerouted is already a figure"), and ``record``, since
 ``runs/signoff.csv`` had no row for the ECO. The goal was dropped, and the
-second whole run, with ``--record`` at commit ``9abe8b7``, gave::
+second whole run, with ``--record`` at commit ``16532c4``, gave::
 
     PASS  frozen       6 of 6 items passed
     figures: cells_added=45 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=85
