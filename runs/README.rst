@@ -324,3 +324,21 @@ on global routes in parentheses. Each row names its record.
      - 0
      - 14,347
      - memory_hold.rst
+   * - release 1.1, make signoff from a clean checkout
+     - sign-off, PASS on release 1.0 and the ECO, every own check passing
+     - +15.9
+     - 0
+     - +9.8 at FF, +24.4 at SS
+     - n/a
+     - 0
+     - 14,347
+     - release_1_1.rst
+   * - release 1.1, release bars
+     - sign-off, PASS
+     - +15.9
+     - 0
+     - +9.8 at FF, +24.4 at SS
+     - n/a
+     - 0
+     - 14,347
+     - release_1_1.rst
