@@ -80,7 +80,6 @@ foreach row [$block getRows] {
 set rows [lsort -integer -index 0 $rows]
 set row_height [[[lindex $rows 0 1] getSite] getHeight]
 set site_width [[[lindex $rows 0 1] getSite] getWidth]
-set row_bottoms [lmap entry $rows {lindex $entry 0}]
 
 set row_cells [dict create]
 foreach inst [$block getInsts] {
@@ -94,38 +93,34 @@ foreach inst [$block getInsts] {
     }
 }
 
-# fill runs of a row: {start end {fill cells}}
+# fill runs of a row: {start end}
 proc fill_runs {y} {
     set runs {}
     set start -1
     set end -1
-    set cells {}
     if {![dict exists $::row_cells $y]} {
         return {}
     }
     foreach cell [lsort -integer -index 0 [dict get $::row_cells $y]] {
-        lassign $cell left right fill inst
+        lassign $cell left right fill
         if {$fill && $left == $end} {
             set end $right
-            lappend cells $inst
         } elseif {$fill} {
             if {$start >= 0} {
-                lappend runs [list $start $end $cells]
+                lappend runs [list $start $end]
             }
             set start $left
             set end $right
-            set cells [list $inst]
         } else {
             if {$start >= 0} {
-                lappend runs [list $start $end $cells]
+                lappend runs [list $start $end]
             }
             set start -1
             set end -1
-            set cells {}
         }
     }
     if {$start >= 0} {
-        lappend runs [list $start $end $cells]
+        lappend runs [list $start $end]
     }
     return $runs
 }
@@ -144,9 +139,9 @@ proc place_near {inst target_x target_y} {
         if {$row_distance > 20 * $::row_height} {
             continue
         }
-        lassign [$row getOrigin] origin_x origin_y
+        set origin_x [lindex [$row getOrigin] 0]
         foreach run [fill_runs $y] {
-            lassign $run start end cells
+            lassign $run start end
             if {$end - $start < $width} {
                 continue
             }
@@ -161,7 +156,7 @@ proc place_near {inst target_x target_y} {
             }
             set cost [expr {abs($x + $width / 2 - $target_x) + $row_distance}]
             if {$best_cost eq "" || $cost < $best_cost} {
-                set best [list $x $y $row $cells]
+                set best [list $x $y $row]
                 set best_cost $cost
             }
         }
@@ -169,7 +164,7 @@ proc place_near {inst target_x target_y} {
     if {$best eq ""} {
         error "memory hold: no free run for [$inst getName] near [microns $target_x] [microns $target_y]"
     }
-    lassign $best x y row cells
+    lassign $best x y row
 
     # remove the fill under the cell; what is left of it is filled again at the end
     set kept {}
