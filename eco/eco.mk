@@ -99,7 +99,7 @@ eco_enable_slack: $(FINAL_DEF) $(ECO_FINAL_DEF) scripts/enable_slack.tcl
 
 # own checks of release 1.0, on the ECO block
 .PHONY: eco_check_floorplan eco_check_vt eco_check_route eco_check_clones eco_clone_proof eco_clocks eco_idle_power \
-	eco_views eco_check_views eco_equivalence eco_scan_shift eco_checks
+	eco_views eco_check_views eco_equivalence eco_scan_shift
 eco_check_floorplan: $(ECO_FINAL_DEF) $(ECO_NETLIST)
 	$(PYTHON) scripts/check_floorplan.py --def $(ECO_FINAL_DEF) --netlist $(ECO_NETLIST) --chains \
 		--flow-layer "$$($(ORFS) print-MAX_ROUTING_LAYER | sed -n 's/^MAX_ROUTING_LAYER: //p')"
