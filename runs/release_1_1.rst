@@ -18,6 +18,11 @@ excepted in both (1.001 against 1.171 s, and 1.044 against 1.047 s). The flow
 and the ECO therefore repeated both blocks exactly, and the release 1.0
 database from which the ECO starts is the signed-off one.
 
+After the release, unused variables were taken out of ``eco/memory_hold.tcl``.
+Built again, the ECO's final DEF has the sha256 of the release build's
+(``ca1bd78554e7093d0503258c18a36d974db84ad20b8fbda4ca76b312cce25e05``), and
+its change list is the same.
+
 Own checks
 ----------
 
