@@ -1,16 +1,7 @@
 # setup and hold slack at the memories' enable pins, and through the hold gate where it exists
 # CORNER names the corner whose Liberty comes in LIBS; one corner a session.
 
-define_corners $::env(CORNER)
-foreach lib $::env(LIBS) {
-    read_liberty -corner $::env(CORNER) $lib
-}
-read_db $::env(FINAL_DB)
-read_spef $::env(FINAL_SPEF)
-set ::clock_tree_built 1
-read_sdc $::env(MODE_SDC)
-set_propagated_clock [all_clocks]
-read_spef $::env(FINAL_SPEF)
+source [file join [file dirname [info script]] timing_session.tcl]
 set block [ord::get_db_block]
 
 proc worst {side args} {

@@ -1,16 +1,7 @@
 # five worst paths of one corner and check, with their logic depth
 # CORNER is slow or fast, CHECK is max (setup) or min (hold); the corner's Liberty comes in LIBS.
 
-define_corners $::env(CORNER)
-foreach lib $::env(LIBS) {
-    read_liberty -corner $::env(CORNER) $lib
-}
-read_db $::env(FINAL_DB)
-read_spef $::env(FINAL_SPEF)
-set ::clock_tree_built 1
-read_sdc $::env(MODE_SDC)
-set_propagated_clock [all_clocks]
-read_spef $::env(FINAL_SPEF)
+source [file join [file dirname [info script]] timing_session.tcl]
 
 set report [open $::env(REPORT) w]
 puts $report "slack_ps\tcells\tbuffers\tstart\tend"
