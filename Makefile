@@ -39,9 +39,11 @@ GRT_FILES   := flow/config.mk flow/write_def.tcl tools/route_prepare.tcl
 ROUTE_FILES := flow/config.mk flow/write_def.tcl tools/route_finish.tcl
 FINAL_FILES := flow/config.mk flow/write_def.tcl flow/final_prepare.tcl flow/final_timing.tcl $(CONSTRAINTS)
 
+# a variable of the flow, read from its makefile when the recipe runs
+flow_var = $$($(ORFS) print-$(1) | sed -n 's/^$(1): //p')
+
 # the flow's Liberty files of each corner, for sessions of our own
-CORNER_LIBS = SLOW_LIBS="$$($(ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')" \
-	FAST_LIBS="$$($(ORFS) print-FAST_LIB_FILES | sed -n 's/^FAST_LIB_FILES: //p')"
+CORNER_LIBS = SLOW_LIBS="$(call flow_var,SLOW_LIB_FILES)" FAST_LIBS="$(call flow_var,FAST_LIB_FILES)"
 
 # DEF of a stage from its database, which openroad and sign-off can read
 WRITE_DEF = ODB_FILE=$(@D)/$(DESIGN).odb DEF_FILE=$@ $(PNR_EXE) -exit flow/write_def.tcl > $(@D)/write_def.log 2>&1
@@ -65,14 +67,19 @@ synth: $(NETLIST)
 $(BUILD)/stamps/synth: FORCE
 	$(call stamp,$(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT) tools/tools.mk,$(THREADS) $(MACROS))
 
-$(NETLIST): $(BUILD)/stamps/synth
+# synthesis of the RTL files $(1) into the target's folder, timed as $(2); the ECO's netlist too
+define synthesize
 	@mkdir -p $(@D)
 	SYNTH_TOP=$(DESIGN) SYNTH_OUT=$(@D) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
-	SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=constraints/func.sdc \
+	SYNTH_FILES="$(1)" SYNTH_SDC=constraints/func.sdc \
 	SYNTH_MACRO_LIBS="$(MACRO_LIBS)" SYNTH_MACRO_LEFS="$(MACRO_LEFS)" \
-	$(call TIMED,synth) $(SYNTH_EXE) $(SYNTH_SCRIPT) > $(@D)/synth.log 2>&1 \
+	$(call TIMED,$(2)) $(SYNTH_EXE) $(SYNTH_SCRIPT) > $(@D)/synth.log 2>&1 \
 		|| { tail -20 $(@D)/synth.log; exit 1; }
 	@grep -E '^(cells|registers|area|worst slack)' $(@D)/synth.log
+endef
+
+$(NETLIST): $(BUILD)/stamps/synth
+	$(call synthesize,$(RTL_FILES),synth)
 
 # floorplan: outline, macros, pins, scan flops, taps and power grid
 floorplan: $(FLOOR_DEF)
@@ -202,7 +209,7 @@ early: $(PLACE_DEF)
 # floorplan and scan targets, on the placed block and on a bad case that must fail
 check_floorplan: $(PLACE_DEF)
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACE_DEF) --netlist $(NETLIST) --chains \
-		--flow-layer "$$($(ORFS) print-MAX_ROUTING_LAYER | sed -n 's/^MAX_ROUTING_LAYER: //p')"
+		--flow-layer "$(call flow_var,MAX_ROUTING_LAYER)"
 
 check_floorplan_bad:
 	! $(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan_bad/render_engine.def \

@@ -34,13 +34,7 @@ $(ECO)/stamps/synth: $(ECO)/stamps/sources.done FORCE
 	$(call stamp,$(ECO_RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT) tools/tools.mk,$(THREADS) $(MACROS))
 
 $(ECO_NETLIST): $(ECO)/stamps/synth
-	@mkdir -p $(@D)
-	SYNTH_TOP=$(DESIGN) SYNTH_OUT=$(@D) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
-	SYNTH_FILES="$(ECO_RTL_FILES)" SYNTH_SDC=constraints/func.sdc \
-	SYNTH_MACRO_LIBS="$(MACRO_LIBS)" SYNTH_MACRO_LEFS="$(MACRO_LEFS)" \
-	$(call TIMED,eco_synth) $(SYNTH_EXE) $(SYNTH_SCRIPT) > $(@D)/synth.log 2>&1 \
-		|| { tail -20 $(@D)/synth.log; exit 1; }
-	@grep -E '^(cells|registers|area|worst slack)' $(@D)/synth.log
+	$(call synthesize,$(ECO_RTL_FILES),eco_synth)
 
 # the ECO on the routed database: new gates in fill, incremental global and detailed route, fill again
 eco_route: $(ECO_ROUTE_DB)
@@ -51,8 +45,8 @@ $(ECO)/stamps/route: $(FINAL_DEF) FORCE
 $(ECO_ROUTE_DB): $(ECO)/stamps/route $(FINAL_DEF)
 	@mkdir -p $(@D)
 	START_DB=$(BUILD)/final/$(DESIGN).odb OUT_DB=$@ THREADS=$(THREADS) REPORT=$(@D)/changes.txt \
-	DRC_REPORT=$(abspath $(@D))/drc.rpt ROUTE_ARGS="$$($(ORFS) print-DETAILED_ROUTE_ARGS | sed -n 's/^DETAILED_ROUTE_ARGS: //p')" \
-	FILL_CELLS="$$($(ORFS) print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p')" \
+	DRC_REPORT=$(abspath $(@D))/drc.rpt ROUTE_ARGS="$(call flow_var,DETAILED_ROUTE_ARGS)" \
+	FILL_CELLS="$(call flow_var,FILL_CELLS)" \
 	$(call TIMED,eco_route) $(PNR_EXE) -exit eco/memory_hold.tcl > $(@D)/eco.log 2>&1 \
 		|| { tail -20 $(@D)/eco.log; exit 1; }
 	@grep -E '^(cells added|fill removed|fill added|nets rerouted):' $(@D)/changes.txt
@@ -102,7 +96,7 @@ eco_enable_slack: $(FINAL_DEF) $(ECO_FINAL_DEF) scripts/enable_slack.tcl
 	eco_views eco_check_views eco_equivalence eco_scan_shift
 eco_check_floorplan: $(ECO_FINAL_DEF) $(ECO_NETLIST)
 	$(PYTHON) scripts/check_floorplan.py --def $(ECO_FINAL_DEF) --netlist $(ECO_NETLIST) --chains \
-		--flow-layer "$$($(ORFS) print-MAX_ROUTING_LAYER | sed -n 's/^MAX_ROUTING_LAYER: //p')"
+		--flow-layer "$(call flow_var,MAX_ROUTING_LAYER)"
 
 eco_check_vt: $(ECO_FINAL_DEF)
 	$(PYTHON) scripts/check_vt.py $(ECO_FINAL_DEF)
@@ -139,10 +133,7 @@ $(ECO_VIEWS)/stamps/views: $(ECO_FINAL_DEF) FORCE
 	$(call stamp,$(ECO_VIEW_INPUTS) $(VIEW_FILES),$(VIEW_THREADS))
 
 $(ECO_VIEW_OUTPUTS) &: $(ECO_VIEWS)/stamps/views
-	$(CORNER_LIBS) PNR_EXE=$(PNR_EXE) PYTHON=$(PYTHON) /usr/bin/time -f "views %e s" -a -o $(ECO_VIEWS)/times.txt \
-		tools/views.sh --final $(ECO_FINAL) --out $(ECO_VIEWS) --threads $(VIEW_THREADS) > $(ECO_VIEWS)/views.log 2>&1 \
-		|| { tail -30 $(ECO_VIEWS)/views.log; exit 1; }
-	@grep -E '^views: (the whole run|.. session)' $(ECO_VIEWS)/views.log
+	$(call hand_off_views,$(ECO_FINAL),$(ECO_VIEWS))
 
 eco_check_views: $(ECO_VIEW_OUTPUTS)
 	$(PYTHON) scripts/check_views.py --dir $(ECO_VIEWS)

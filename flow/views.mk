@@ -17,11 +17,16 @@ $(VIEWS)/$(DESIGN)_clones.tsv: $(PLACE_DEF)
 $(VIEWS)/stamps/views: $(FINAL_DEF) FORCE
 	$(call stamp,$(VIEW_INPUTS) $(VIEW_FILES),$(VIEW_THREADS))
 
+# every view of the final folder $(1), written into $(2); the ECO's views too
+define hand_off_views
+	$(CORNER_LIBS) PNR_EXE=$(PNR_EXE) PYTHON=$(PYTHON) /usr/bin/time -f "views %e s" -a -o $(2)/times.txt \
+		tools/views.sh --final $(1) --out $(2) --threads $(VIEW_THREADS) > $(2)/views.log 2>&1 \
+		|| { tail -30 $(2)/views.log; exit 1; }
+	@grep -E '^views: (the whole run|.. session)' $(2)/views.log
+endef
+
 $(VIEW_OUTPUTS) &: $(VIEWS)/stamps/views
-	$(CORNER_LIBS) PNR_EXE=$(PNR_EXE) PYTHON=$(PYTHON) /usr/bin/time -f "views %e s" -a -o $(VIEWS)/times.txt \
-		tools/views.sh --final $(BUILD)/final --out $(VIEWS) --threads $(VIEW_THREADS) > $(VIEWS)/views.log 2>&1 \
-		|| { tail -30 $(VIEWS)/views.log; exit 1; }
-	@grep -E '^views: (the whole run|.. session)' $(VIEWS)/views.log
+	$(call hand_off_views,$(BUILD)/final,$(VIEWS))
 
 # the views against each other, and a hand-written bad case that must fail on every kind of fault in it
 VIEWS_BAD_ITEMS := lef/missing lef/extra lef/direction lib/ss/clock lib/ss/hold lib/ff/pins/missing \
