@@ -47,6 +47,8 @@ $(ECO_ROUTE_DB): $(ECO)/stamps/route $(FINAL_DEF)
 	START_DB=$(BUILD)/final/$(DESIGN).odb OUT_DB=$@ THREADS=$(THREADS) REPORT=$(@D)/changes.txt \
 	DRC_REPORT=$(abspath $(@D))/drc.rpt ROUTE_ARGS="$(call flow_var,DETAILED_ROUTE_ARGS)" \
 	FILL_CELLS="$(call flow_var,FILL_CELLS)" \
+	FASTROUTE_TCL="$(call flow_var,FASTROUTE_TCL)" MIN_ROUTING_LAYER="$(call flow_var,MIN_ROUTING_LAYER)" \
+	MAX_ROUTING_LAYER="$(call flow_var,MAX_ROUTING_LAYER)" MIN_CLK_ROUTING_LAYER="$(call flow_var,MIN_CLK_ROUTING_LAYER)" \
 	$(call TIMED,eco_route) $(PNR_EXE) -exit eco/memory_hold.tcl > $(@D)/eco.log 2>&1 \
 		|| { tail -20 $(@D)/eco.log; exit 1; }
 	@grep -E '^(cells added|fill removed|fill added|nets rerouted):' $(@D)/changes.txt

@@ -344,8 +344,8 @@ foreach net $rerouted {
     }
 }
 
-set_global_routing_layer_adjustment M2-M7 0.25
-set_routing_layers -signal M2-M7 -clock M4-M7
+# the flow's layers and adjustments of global route, which the database does not keep
+source $::env(FASTROUTE_TCL)
 global_route -end_incremental
 detailed_route {*}$::env(ROUTE_ARGS) -output_drc $::env(DRC_REPORT)
 
