@@ -7,19 +7,24 @@ foreach macro {fakeram_256x128 fakeregfile_128x64} {
 }
 read_def $::env(DEF_FILE)
 
+# layers, cells and signal nets, without the power grid; each view adds to it
+proc base_view {} {
+    gui::set_display_controls "*" visible false
+    gui::set_display_controls "Layers/*" visible true
+    gui::set_display_controls "Instances/*" visible true
+    gui::set_display_controls "Nets/*" visible true
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+}
+
 set views {
     gui::fit
     set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
     set resolution [expr {$height / 320.0}]
 
     # cells, macros and pins, without wiring or the power grid
-    gui::set_display_controls "*" visible false
-    gui::set_display_controls "Layers/*" visible true
-    gui::set_display_controls "Instances/*" visible true
+    base_view
     gui::set_display_controls "Instances/Physical/Fill cell" visible false
-    gui::set_display_controls "Nets/*" visible true
-    gui::set_display_controls "Nets/Power" visible false
-    gui::set_display_controls "Nets/Ground" visible false
     gui::set_display_controls "Shape Types/Pins" visible true
 
     # The viewer draws the pin markers only with pin names on.
@@ -39,13 +44,8 @@ set views {
     gui::clear_highlights -1
 
     # cells, macros, pins and signal wires, without the power grid
-    gui::set_display_controls "*" visible false
-    gui::set_display_controls "Layers/*" visible true
-    gui::set_display_controls "Instances/*" visible true
+    base_view
     gui::set_display_controls "Shape Types/*" visible true
-    gui::set_display_controls "Nets/*" visible true
-    gui::set_display_controls "Nets/Power" visible false
-    gui::set_display_controls "Nets/Ground" visible false
     gui::set_display_controls "Misc/Detailed view" visible true
     save_image -resolution $resolution $::env(PICTURE_ROUTED)
 }
