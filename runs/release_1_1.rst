@@ -21,7 +21,12 @@ database from which the ECO starts is the signed-off one.
 After the release, unused variables were taken out of ``eco/memory_hold.tcl``.
 Built again, the ECO's final DEF has the sha256 of the release build's
 (``ca1bd78554e7093d0503258c18a36d974db84ad20b8fbda4ca76b312cce25e05``), and
-its change list is the same.
+its change list is the same. Later, the ECO script took its global route
+layers and adjustment from the flow's settings script (``FASTROUTE_TCL``)
+instead of a copy of their values. Run again, it gave the same route
+database, final DEF, netlist, SPEF and change list, and a GDS that differs
+from the release build's only in its dates. The make recipes that the block
+and the ECO now share expand to the same commands as before.
 
 Own checks
 ----------
