@@ -16,8 +16,8 @@ set_timing_derate -late 1.10 -cell_delay $memory_cells
 # clock domain crossing
 # clk and ring_clk are asynchronous. Every crossing goes through a two-flop synchronizer
 # with held data, so it is bounded to one core period instead of timed, and has no hold check.
-set_max_delay 680 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-set_max_delay 680 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
@@ -25,7 +25,7 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # rst_n and ring_rst_n are asserted asynchronously and released through their synchronizers,
 # so they carry the same one-period bound and no hold check.
 set_input_delay 0 [get_ports {rst_n ring_rst_n}]
-set_max_delay 680 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # port budgets count from the mean clock arrival at the registers

@@ -1,5 +1,9 @@
 # core clock
-create_clock -name clk -period 680 [get_ports clk]
+# A faster grade sets core_period before it reads this file.
+if {![info exists core_period]} {
+    set core_period 680
+}
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 20 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -39,9 +43,10 @@ set_output_delay -max 5000 {*}$ring_at [get_ports {ring_out_valid ring_out_data[
 set_output_delay -min 0    {*}$ring_at [get_ports {ring_out_valid ring_out_data[*]}]
 
 # scan, at half the period of each chain's clock
-set_input_delay  -max 340 {*}$core_at [concat $scan_core_in [get_ports scan_en]]
+set scan_core_budget [expr {$core_period / 2.0}]
+set_input_delay  -max $scan_core_budget {*}$core_at [concat $scan_core_in [get_ports scan_en]]
 set_input_delay  -min 0   {*}$core_at [concat $scan_core_in [get_ports scan_en]]
-set_output_delay -max 340 {*}$core_at $scan_core_out
+set_output_delay -max $scan_core_budget {*}$core_at $scan_core_out
 set_output_delay -min 0   {*}$core_at $scan_core_out
 set_input_delay  -max 5000 {*}$ring_at $scan_ring_in
 set_input_delay  -min 0    {*}$ring_at $scan_ring_in

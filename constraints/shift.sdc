@@ -1,4 +1,8 @@
 # core clock
+# The crossing and reset bounds stay one functional period, which a faster grade sets before it reads this file.
+if {![info exists core_period]} {
+    set core_period 680
+}
 create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 20 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]

@@ -1,0 +1,2 @@
+set core_period 625
+source constraints/func.sdc
