@@ -9,6 +9,8 @@ def=$root/build/flow/place/render_engine.def
 spef=
 netlist=
 out=
+sdc=constraints/func.sdc
+design=design.json
 threads=4
 bad=0
 python=${PYTHON:-python3}
@@ -20,9 +22,12 @@ while [ $# -gt 0 ]; do
         --spef) spef=$2; shift 2 ;;
         --netlist) netlist=$2; shift 2 ;;
         --out) out=$2; shift 2 ;;
+        --sdc) sdc=$2; shift 2 ;;
+        --design) design=$2; shift 2 ;;
         --threads) threads=$2; shift 2 ;;
         --bad) bad=1; shift ;;
-        *) echo "usage: $0 [--def FILE.def] [--spef FILE.spef] [--netlist FILE.v] [--out DIR] [--threads N] [--bad]" >&2
+        *) echo "usage: $0 [--def FILE.def] [--spef FILE.spef] [--netlist FILE.v] [--out DIR] [--sdc FILE.sdc] [--design FILE.json]" \
+                "[--threads N] [--bad]" >&2
            exit 2 ;;
     esac
 done
@@ -106,14 +111,15 @@ gatesyn models "${model_options[@]}" -o "$out/cells.v" > "$out/models.log" 2>&1 
     || { tail -20 "$out/models.log"; exit 2; }
 lap "cell models"
 
-# The bench reads its cases from the repository root.
+# The bench reads its cases from the repository root, and runs at the core period of the design description.
 cd "$root"
+period=$("$python" -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design") || exit 2
 simulate() {
     local name=$1
     shift
     poppy sim --threads "$threads" --build-threads "$threads" --timescale 1ns/1ps --top render_engine_tb \
         tb/render_engine_tb.sv tb/icg_cells.sv "$out/cells.v" macros/fakeram_256x128.sv macros/fakeregfile_128x64.sv \
-        "$netlist" +test=workload --status "$out/$name.status" --status-ended "$@" > "$out/$name.log" 2>&1
+        "$netlist" +test=workload +period_ns="$period" --status "$out/$name.status" --status-ended "$@" > "$out/$name.log" 2>&1
 }
 ended() {
     sed -n 2p "$out/$1.status" 2>/dev/null
@@ -148,7 +154,7 @@ lap "idle window"
 # power of each window at the typical corner
 for window in load idle; do
     LEF_FILES=$lefs LIB_FILES="${libraries[*]} ${macro_libraries[*]}" DEF_FILE=$def SPEF_FILE=$spef \
-        SDC_FILE=constraints/func.sdc RC_TCL=$platform/setRC.tcl ACTIVITY=$out/$window.saif SCOPE=render_engine_tb/dut \
+        SDC_FILE=$sdc RC_TCL=$platform/setRC.tcl ACTIVITY=$out/$window.saif SCOPE=render_engine_tb/dut \
         ANNOTATION=$out/${window}_annotation.txt POWER=$out/${window}_power.json \
         laypnr -threads "$threads" -exit scripts/idle_power.tcl > "$out/${window}_power.log" 2>&1 \
         || { tail -20 "$out/${window}_power.log"; exit 2; }

@@ -7,6 +7,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 final=$root/build/flow/final
 out=$root/build/views
 threads=4
+suffix=
 python=${PYTHON:-python3}
 pnr=${PNR_EXE:-laypnr}
 design=render_engine
@@ -16,7 +17,8 @@ while [ $# -gt 0 ]; do
         --final) final=$2; shift 2 ;;
         --out) out=$2; shift 2 ;;
         --threads) threads=$2; shift 2 ;;
-        *) echo "usage: $0 [--final DIR] [--out DIR] [--threads N]" >&2; exit 2 ;;
+        --sdc-suffix) suffix=$2; shift 2 ;;
+        *) echo "usage: $0 [--final DIR] [--out DIR] [--threads N] [--sdc-suffix SUFFIX]" >&2; exit 2 ;;
     esac
 done
 for command in "$pnr" "$python"; do
@@ -61,7 +63,7 @@ lap "copies"
 
 # constraints of the timing models, without the port driver
 cd "$root"
-"$python" scripts/model_sdc.py constraints/func.sdc "$work/model_func.sdc" > "$work/model_sdc.log"
+"$python" scripts/model_sdc.py "constraints/func$suffix.sdc" "$work/model_func.sdc" > "$work/model_sdc.log"
 cat "$work/model_sdc.log"
 
 # one session for each view, at most $threads at once
@@ -91,7 +93,7 @@ queue model_ff views_model.tcl "${common[@]}" VIEW_CORNER=fast VIEW_LIBS="$FAST_
     VIEW_SDC="$work/model_func.sdc" VIEW_LIBRARY=${design}_ff VIEW_CELL=$design VIEW_LIB="$out/${design}_ff.lib"
 for mode in func shift; do
     queue sdc_$mode views_sdc.tcl "${common[@]}" SLOW_LIBS="$SLOW_LIBS" FAST_LIBS="$FAST_LIBS" \
-        VIEW_MODE_SDC=constraints/$mode.sdc VIEW_SDC="$out/${design}_$mode.sdc"
+        VIEW_MODE_SDC="constraints/$mode$suffix.sdc" VIEW_SDC="$out/${design}_$mode.sdc"
 done
 wait
 
