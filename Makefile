@@ -1,5 +1,10 @@
 DESIGN       := render_engine
 BUILD        := build/flow
+DESIGN_JSON  := design.json
+SDC_SUFFIX   :=
+FLOW_CONFIG  := flow/config.mk
+LEVEL_NAME   := $(DESIGN)
+LEVEL_FILES  :=
 THREADS      := 8
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -7,11 +12,11 @@ PYTHON       ?= python3
 
 include tools/tools.mk
 
-RTL_FILES   := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES   := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 MACROS      := fakeram_256x128 fakeregfile_128x64
 MACRO_LIBS  := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 MACRO_LEFS  := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
-CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
+CONSTRAINTS := $(sort constraints/func$(SDC_SUFFIX).sdc constraints/shift$(SDC_SUFFIX).sdc constraints/func.sdc constraints/shift.sdc constraints/common.sdc)
 
 NETLIST     := $(BUILD)/synth/$(DESIGN).v
 FLOOR_DEF   := $(BUILD)/floorplan/$(DESIGN).def
@@ -28,16 +33,16 @@ DEF_FILE    ?= build/eco/final/$(DESIGN).def
 ORFS_WORK    := $(abspath $(BUILD)/orfs)
 ORFS_RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN)/base
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) FLOW_HOME=$(FLOW_HOME) \
+	DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(ORFS_WORK) FLOW_HOME=$(FLOW_HOME) \
 	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) \
 	-o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
-FLOOR_FILES := flow/config.mk flow/write_def.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/check_grid.tcl \
-	flow/taps.tcl flow/pdn.tcl
-PLACE_FILES := flow/config.mk flow/write_def.tcl flow/clone_broadcast.tcl flow/scan_stitch.tcl flow/place_timing.tcl
-CTS_FILES   := flow/config.mk flow/write_def.tcl flow/clock_prepare.tcl flow/clock_finish.tcl $(CONSTRAINTS)
-GRT_FILES   := flow/config.mk flow/write_def.tcl tools/route_prepare.tcl
-ROUTE_FILES := flow/config.mk flow/write_def.tcl tools/route_finish.tcl
-FINAL_FILES := flow/config.mk flow/write_def.tcl flow/final_prepare.tcl flow/final_timing.tcl $(CONSTRAINTS)
+FLOOR_FILES := $(FLOW_CONFIG) flow/write_def.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/check_grid.tcl \
+	flow/taps.tcl flow/pdn.tcl $(LEVEL_FILES)
+PLACE_FILES := $(FLOW_CONFIG) flow/write_def.tcl flow/clone_broadcast.tcl flow/scan_stitch.tcl flow/place_timing.tcl $(LEVEL_FILES)
+CTS_FILES   := $(FLOW_CONFIG) flow/write_def.tcl flow/clock_prepare.tcl flow/clock_finish.tcl $(CONSTRAINTS)
+GRT_FILES   := $(FLOW_CONFIG) flow/write_def.tcl tools/route_prepare.tcl
+ROUTE_FILES := $(FLOW_CONFIG) flow/write_def.tcl tools/route_finish.tcl
+FINAL_FILES := $(FLOW_CONFIG) flow/write_def.tcl flow/final_prepare.tcl flow/final_timing.tcl $(CONSTRAINTS)
 
 # a variable of the flow, read from its makefile when the recipe runs
 flow_var = $$($(ORFS) print-$(1) | sed -n 's/^$(1): //p')
@@ -71,7 +76,7 @@ $(BUILD)/stamps/synth: FORCE
 define synthesize
 	@mkdir -p $(@D)
 	SYNTH_TOP=$(DESIGN) SYNTH_OUT=$(@D) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
-	SYNTH_FILES="$(1)" SYNTH_SDC=constraints/func.sdc \
+	SYNTH_FILES="$(1)" SYNTH_SDC=constraints/func$(SDC_SUFFIX).sdc \
 	SYNTH_MACRO_LIBS="$(MACRO_LIBS)" SYNTH_MACRO_LEFS="$(MACRO_LEFS)" \
 	$(call TIMED,$(2)) $(SYNTH_EXE) $(SYNTH_SCRIPT) > $(@D)/synth.log 2>&1 \
 		|| { tail -20 $(@D)/synth.log; exit 1; }
@@ -91,7 +96,7 @@ $(FLOOR_DEF): $(BUILD)/stamps/floorplan
 	rm -rf $(ORFS_RESULTS) $(ORFS_WORK)/logs $(ORFS_WORK)/reports
 	mkdir -p $(ORFS_RESULTS) $(@D)
 	cp $(NETLIST) $(ORFS_RESULTS)/1_2_yosys.v
-	cp constraints/func.sdc $(ORFS_RESULTS)/1_2_yosys.sdc
+	cp constraints/func$(SDC_SUFFIX).sdc $(ORFS_RESULTS)/1_2_yosys.sdc
 	$(call TIMED,floorplan) $(ORFS) floorplan
 	cp $(ORFS_RESULTS)/2_floorplan.odb $(@D)/$(DESIGN).odb
 	$(WRITE_DEF)
@@ -168,7 +173,7 @@ $(FINAL_DEF): $(BUILD)/stamps/final $(ROUTE_DEF)
 	cp $(ORFS_RESULTS)/6_final.spef $(@D)/$(DESIGN).spef
 	cp $(BUILD)/route/drc.rpt $(@D)/drc.rpt
 	for mode in func shift; do \
-		FINAL_DB=$(@D)/$(DESIGN).odb FINAL_SPEF=$(@D)/$(DESIGN).spef MODE_SDC=constraints/$$mode.sdc \
+		FINAL_DB=$(@D)/$(DESIGN).odb FINAL_SPEF=$(@D)/$(DESIGN).spef MODE_SDC=constraints/$${mode}$(SDC_SUFFIX).sdc \
 		REPORT=$(@D)/timing_$$mode.txt $(CORNER_LIBS) $(PNR_EXE) -exit flow/final_timing.tcl \
 			> $(@D)/timing_$$mode.log 2>&1 || { tail -20 $(@D)/timing_$$mode.log; exit 1; }; \
 	done
@@ -176,7 +181,7 @@ $(FINAL_DEF): $(BUILD)/stamps/final $(ROUTE_DEF)
 
 # five worst setup paths at the slow corner and hold paths at the fast corner, one corner a session
 paths: $(FINAL_DEF) scripts/worst_paths.tcl
-	$(CORNER_LIBS) FINAL_DB=$(BUILD)/final/$(DESIGN).odb FINAL_SPEF=$(BUILD)/final/$(DESIGN).spef MODE_SDC=constraints/func.sdc; \
+	$(CORNER_LIBS) FINAL_DB=$(BUILD)/final/$(DESIGN).odb FINAL_SPEF=$(BUILD)/final/$(DESIGN).spef MODE_SDC=constraints/func$(SDC_SUFFIX).sdc; \
 	for check in "slow max setup" "fast min hold"; do \
 		set -- $$check; \
 		if [ $$1 = slow ]; then LIBS="$$SLOW_LIBS"; else LIBS="$$FAST_LIBS"; fi; \
@@ -188,7 +193,7 @@ paths: $(FINAL_DEF) scripts/worst_paths.tcl
 
 # insertion delay, skew, macro advance and port registers of the built tree
 clocks: $(CTS_DEF) scripts/clock_report.tcl
-	CLOCK_DB=$(BUILD)/cts/$(DESIGN).odb CLOCK_SDC=constraints/func.sdc REPORT=$(BUILD)/cts/clocks.txt $(CORNER_LIBS) \
+	CLOCK_DB=$(BUILD)/cts/$(DESIGN).odb CLOCK_SDC=constraints/func$(SDC_SUFFIX).sdc REPORT=$(BUILD)/cts/clocks.txt $(CORNER_LIBS) \
 	RC_TCL=$(PLATFORM_DIR)/setRC.tcl $(PNR_EXE) -exit scripts/clock_report.tcl > $(BUILD)/cts/clocks.log 2>&1 \
 		|| { tail -20 $(BUILD)/cts/clocks.log; exit 1; }
 	@cat $(BUILD)/cts/clocks.txt
@@ -196,15 +201,20 @@ clocks: $(CTS_DEF) scripts/clock_report.tcl
 # pictures of the placed and the routed block of the current release
 picture: $(PICTURE) $(PICTURE_ROUTED)
 
+# the placed and the routed picture of DEF $(1), drawn in folder $(2) and reduced into $(3) and $(4); the 1.6 GHz grade's too
+define draw_pictures
+	DEF_FILE=$(1) PICTURE=$(2)/layout.png PICTURE_ROUTED=$(2)/layout_routed.png PLATFORM_DIR=$(PLATFORM_DIR) \
+		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(2)/picture.log 2>&1
+	convert $(2)/layout.png -resize 50% -colors 16 -strip $(3)
+	convert $(2)/layout_routed.png -colors 16 -strip $(4)
+endef
+
 $(PICTURE) $(PICTURE_ROUTED) &: $(DEF_FILE) flow/picture.tcl
-	DEF_FILE=$(DEF_FILE) PICTURE=$(BUILD)/layout.png PICTURE_ROUTED=$(BUILD)/layout_routed.png PLATFORM_DIR=$(PLATFORM_DIR) \
-		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
-	convert $(BUILD)/layout.png -resize 50% -colors 16 -strip $(PICTURE)
-	convert $(BUILD)/layout_routed.png -colors 16 -strip $(PICTURE_ROUTED)
+	$(call draw_pictures,$(DEF_FILE),$(BUILD),$(PICTURE),$(PICTURE_ROUTED))
 
 # sign-off's early checks of constraints and taps on the placed block
 early: $(PLACE_DEF)
-	signoff run signoff/$(DESIGN).toml --early $(PLACE_DEF) --out $(BUILD)/early -j $(THREADS)
+	signoff run signoff/$(LEVEL_NAME).toml --early $(PLACE_DEF) --out $(BUILD)/early -j $(THREADS)
 
 # floorplan and scan targets, on the placed block and on a bad case that must fail
 check_floorplan: $(PLACE_DEF)
@@ -215,11 +225,41 @@ check_floorplan_bad:
 	! $(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan_bad/render_engine.def \
 		--netlist tests/cases/floorplan_bad/render_engine.v --chains --flow-layer M9
 
+# latest arrival and setup slack of scan_en at the slow corner in shift mode, with its case analysis taken off for
+# this report alone; memory enables are among its endpoints only where the level holds the memories ($(2))
+SCAN_MEMORY := unheld
+
+define scan_enable_report
+	$(CORNER_LIBS); \
+	LIBS="$$SLOW_LIBS" CORNER=slow MEMORY=$(2) FINAL_DB=$(1)/$(DESIGN).odb FINAL_SPEF=$(1)/$(DESIGN).spef \
+	MODE_SDC=$(3) REPORT=$(1)/scan_enable.tsv $(PNR_EXE) -exit scripts/scan_enable.tcl \
+		> $(1)/scan_enable.log 2>&1 || { tail -20 $(1)/scan_enable.log; exit 1; }
+	@column -t -s "$$(printf '\t')" $(1)/scan_enable.tsv
+endef
+
+.PHONY: scan_enable scan_enable_bad
+scan_enable: $(FINAL_DEF) scripts/scan_enable.tcl
+	$(call scan_enable_report,$(BUILD)/final,$(SCAN_MEMORY),constraints/shift$(SDC_SUFFIX).sdc)
+
+# the block of release 1.0 taken for one with the memory hold, and timed at the functional period, must each fail
+scan_enable_bad: $(FINAL_DEF) scripts/scan_enable.tcl
+	$(CORNER_LIBS); \
+	for case in "held shift no memory_enable endpoint" "unheld func setup slack below zero"; do \
+		set -- $$case; memory=$$1; mode=$$2; shift 2; message="$$*"; \
+		if LIBS="$$SLOW_LIBS" CORNER=slow MEMORY=$$memory SCAN_EN_FREE=0 FINAL_DB=$(BUILD)/final/$(DESIGN).odb \
+			FINAL_SPEF=$(BUILD)/final/$(DESIGN).spef MODE_SDC=constraints/$$mode.sdc REPORT=$(BUILD)/scan_enable_bad_$$mode.tsv \
+			$(PNR_EXE) -exit scripts/scan_enable.tcl > $(BUILD)/scan_enable_bad_$$mode.log 2>&1; then \
+			echo "scan_enable_bad: the $$mode case passed"; exit 1; \
+		fi; \
+		grep -q "$$message" $(BUILD)/scan_enable_bad_$$mode.log \
+			|| { echo "scan_enable_bad: '$$message' was not found"; tail -5 $(BUILD)/scan_enable_bad_$$mode.log; exit 1; }; \
+	done
+
 # router and timing reports of the final stage, and a bad case that must fail on every kind of item in it
 ROUTE_BAD_ITEMS := routing:rules/Short/M4 slack:setup/func/slow routing:opens sdc:shift/unmatched
 
 check_route: $(FINAL_DEF)
-	$(PYTHON) scripts/check_route.py --dir $(BUILD)/final
+	$(PYTHON) scripts/check_route.py --dir $(BUILD)/final --name $(LEVEL_NAME)
 
 check_route_bad:
 	@mkdir -p $(BUILD)
@@ -327,3 +367,6 @@ signoff: final views eco_final eco_synth eco_views
 	signoff run signoff/$(DESIGN)_eco.toml --out $(ECO_SIGNOFF_OUT) -j $(THREADS) || status=1; \
 	for check in $(ECO_OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; done; \
 	exit $$status
+
+# the 1.6 GHz grade of release 1.2
+include fast/fast.mk

@@ -19,13 +19,18 @@ eco_sources: $(ECO)/stamps/sources.done
 $(ECO)/stamps/sources: FORCE
 	$(call stamp,$(sort $(wildcard rtl/*.sv tb/*.sv)) $(ECO_PATCHES) $(ECO_DESIGN),)
 
-$(ECO)/stamps/sources.done: $(ECO)/stamps/sources
-	rm -rf $(ECO)/rtl $(ECO)/tb
-	mkdir -p $(ECO)
-	cp -r rtl tb $(ECO)/
-	for patch in $(ECO_PATCHES); do patch -p1 --quiet --fuzz=0 --no-backup-if-mismatch -d $(ECO) < $$patch || exit 1; done
-	mv $(ECO)/tb/render_engine_tb.sv $(ECO)/tb/memory_hold_tb.sv
+# copies of the released RTL and benches in folder $(1) with the patches $(2); the 1.6 GHz grade's too
+define patched_sources
+	rm -rf $(1)/rtl $(1)/tb
+	mkdir -p $(1)
+	cp -r rtl tb $(1)/
+	for patch in $(2); do patch -p1 --quiet --fuzz=0 --no-backup-if-mismatch -d $(1) < $$patch || exit 1; done
+	mv $(1)/tb/render_engine_tb.sv $(1)/tb/memory_hold_tb.sv
 	touch $@
+endef
+
+$(ECO)/stamps/sources.done: $(ECO)/stamps/sources
+	$(call patched_sources,$(ECO),$(ECO_PATCHES))
 
 # synthesis of the patched RTL, for the equivalence proofs and sign-off's netlist comparison
 eco_synth: $(ECO_NETLIST)
@@ -139,6 +144,11 @@ $(ECO_VIEW_OUTPUTS) &: $(ECO_VIEWS)/stamps/views
 
 eco_check_views: $(ECO_VIEW_OUTPUTS)
 	$(PYTHON) scripts/check_views.py --dir $(ECO_VIEWS)
+
+# scan_en's arrival, its memory enables included
+.PHONY: eco_scan_enable
+eco_scan_enable: $(ECO_FINAL_DEF) scripts/scan_enable.tcl
+	$(call scan_enable_report,$(ECO_FINAL),held,constraints/shift.sdc)
 
 # the ECO netlist against the patched RTL, with the scan flops in functional mode and the copies merged
 eco_equivalence: $(ECO_FINAL_DEF) $(ECO_NETLIST)

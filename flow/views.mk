@@ -1,5 +1,5 @@
 # hand-off views of the routed block: abstract, netlist, parasitics, GDS, timing models and constraints
-VIEWS        := build/views
+VIEWS        ?= build/views
 VIEW_THREADS := 4
 VIEW_INPUTS  := $(foreach suffix,odb spef gds,$(BUILD)/final/$(DESIGN).$(suffix))
 VIEW_FILES   := tools/views.sh scripts/views_abstract.tcl scripts/physical_masters.tcl scripts/views_model.tcl scripts/views_sdc.tcl \
@@ -17,16 +17,16 @@ $(VIEWS)/$(DESIGN)_clones.tsv: $(PLACE_DEF)
 $(VIEWS)/stamps/views: $(FINAL_DEF) FORCE
 	$(call stamp,$(VIEW_INPUTS) $(VIEW_FILES),$(VIEW_THREADS))
 
-# every view of the final folder $(1), written into $(2); the ECO's views too
+# every view of the final folder $(1), written into $(2) from the constraints of suffix $(3); the ECO's views too
 define hand_off_views
 	$(CORNER_LIBS) PNR_EXE=$(PNR_EXE) PYTHON=$(PYTHON) /usr/bin/time -f "views %e s" -a -o $(2)/times.txt \
-		tools/views.sh --final $(1) --out $(2) --threads $(VIEW_THREADS) > $(2)/views.log 2>&1 \
+		tools/views.sh --final $(1) --out $(2) --threads $(VIEW_THREADS) --sdc-suffix "$(3)" > $(2)/views.log 2>&1 \
 		|| { tail -30 $(2)/views.log; exit 1; }
 	@grep -E '^views: (the whole run|.. session)' $(2)/views.log
 endef
 
 $(VIEW_OUTPUTS) &: $(VIEWS)/stamps/views
-	$(call hand_off_views,$(BUILD)/final,$(VIEWS))
+	$(call hand_off_views,$(BUILD)/final,$(VIEWS),$(SDC_SUFFIX))
 
 # the views against each other, and a hand-written bad case that must fail on every kind of fault in it
 VIEWS_BAD_ITEMS := lef/missing lef/extra lef/direction lib/ss/clock lib/ss/hold lib/ff/pins/missing \

@@ -1,0 +1,101 @@
+{
+  "top": "render_engine",
+  "files": [
+    "build/fast/rtl/bit_sync.sv",
+    "build/fast/rtl/reset_sync.sv",
+    "build/fast/rtl/clock_gate.sv",
+    "build/fast/rtl/rsqrt_table.sv",
+    "build/fast/rtl/edge_skid.sv",
+    "build/fast/rtl/edge_fifo.sv",
+    "build/fast/rtl/edge_normal.sv",
+    "build/fast/rtl/edge_band.sv",
+    "build/fast/rtl/edge_ingest.sv",
+    "build/fast/rtl/segment_sequencer.sv",
+    "build/fast/rtl/table_sram.sv",
+    "build/fast/rtl/table_store.sv",
+    "build/fast/rtl/carry_save_tree.sv",
+    "build/fast/rtl/pixel_lane.sv",
+    "build/fast/rtl/lane_array.sv",
+    "build/fast/rtl/accumulator.sv",
+    "build/fast/rtl/tile_bank.sv",
+    "build/fast/rtl/tile_buffers.sv",
+    "build/fast/rtl/tile_drain.sv",
+    "build/fast/rtl/ring_table_stage.sv",
+    "build/fast/rtl/ring_node.sv",
+    "build/fast/rtl/ring_crossing.sv",
+    "build/fast/rtl/core_registers.sv",
+    "build/fast/rtl/render_engine.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.625,
+      "target_ns": 0.625
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "render_engine_tb",
+    "files": [
+      "tb/render_engine_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=normal +seed=1",
+      "+test=back_to_back +seed=2",
+      "+test=overlap +seed=3",
+      "+test=empty_tile +seed=4",
+      "+test=clamp +seed=5",
+      "+test=table_commit +seed=6",
+      "+test=wake +seed=7",
+      "+test=core_reset +seed=8",
+      "+test=ring_reset +seed=9",
+      "+test=ring +seed=10",
+      "+test=backpressure +seed=11",
+      "+test=workload +seed=12"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/render_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "fast/config.mk",
+    "sdc": [
+      "constraints/func_fast.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pixels_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,60 @@
+# release 1.2: the 1.6 GHz grade, built by the block's own stages from a patched copy of the released RTL
+FAST           := build/fast
+FAST_DESIGN    := fast/design.json
+FAST_PATCHES   := $(ECO_PATCHES) $(sort $(wildcard fast/speed/*.patch))
+FAST_BUILD     := $(FAST)/flow
+FAST_FINAL     := $(FAST_BUILD)/final
+FAST_FINAL_DEF := $(FAST_FINAL)/$(DESIGN).def
+FAST_NETLIST   := $(FAST_BUILD)/synth/$(DESIGN).v
+FAST_VIEWS     := $(FAST)/views
+FAST_MAKE      := $(MAKE) --no-print-directory BUILD=$(FAST_BUILD) DESIGN_JSON=$(FAST_DESIGN) SDC_SUFFIX=_fast \
+	FLOW_CONFIG=fast/config.mk VIEWS=$(FAST_VIEWS) LEVEL_NAME=$(DESIGN)_fast SCAN_MEMORY=held \
+	LEVEL_FILES="fast/floorplan.tcl fast/pins.tcl $(ECO_FINAL_DEF)"
+
+.PHONY: fast fast_sources
+fast: fast_final
+
+# patched copies of the released RTL and benches: the memory hold, then any speed patch
+fast_sources: $(FAST)/stamps/sources.done
+
+$(FAST)/stamps/sources: FORCE
+	$(call stamp,$(sort $(wildcard rtl/*.sv tb/*.sv)) $(FAST_PATCHES) $(FAST_DESIGN),)
+
+$(FAST)/stamps/sources.done: $(FAST)/stamps/sources
+	$(call patched_sources,$(FAST),$(FAST_PATCHES))
+
+# stages and checks of the block, run on this level; the floorplan reads release 1.1's outline and pins
+FAST_TARGETS := synth floorplan place cts grt route final paths clocks early check_floorplan check_vt check_route \
+	clone_proof clone_proof_bad views check_views scan_enable
+
+.PHONY: $(addprefix fast_,$(FAST_TARGETS))
+$(addprefix fast_,$(FAST_TARGETS)): fast_%: $(FAST)/stamps/sources.done $(ECO_FINAL_DEF)
+	$(FAST_MAKE) $*
+
+# own checks that take this level's description, constraints or benches
+.PHONY: fast_check_clones fast_equivalence fast_scan_shift fast_idle_power
+fast_check_clones: fast_final
+	$(PYTHON) scripts/check_clones.py $(FAST_BUILD)/place/clones.tsv $(FAST_FINAL)/$(DESIGN).v --design $(FAST_DESIGN)
+
+fast_equivalence: fast_final
+	$(EQUIV_CHECK) --design $(FAST_DESIGN) --name fast --scan --merge-copies $(FAST_FINAL)/$(DESIGN).v \
+		$(FAST_BUILD)/synth/stages
+
+fast_scan_shift: fast_final
+	$(SCAN_SHIFT) --db $(FAST_FINAL)/$(DESIGN).odb --tb $(FAST)/tb/scan_shift_tb.sv --out $(FAST)/scan --memory held
+	$(SCAN_SHIFT) --db $(FAST_FINAL)/$(DESIGN).odb --tb $(FAST)/tb/scan_shift_tb.sv --out $(FAST)/scan --broken cut
+
+fast_idle_power: fast_final
+	$(IDLE_POWER) --def $(FAST_FINAL_DEF) --spef $(FAST_FINAL)/$(DESIGN).spef --netlist $(FAST_FINAL)/$(DESIGN).v \
+		--sdc constraints/func_fast.sdc --design $(FAST_DESIGN) --out $(FAST)/power
+
+# pictures of the placed and the routed block
+FAST_PICTURE        := doc/layout_fast.png
+FAST_PICTURE_ROUTED := doc/layout_fast_routed.png
+
+.PHONY: fast_picture
+fast_picture: fast_final
+	$(MAKE) --no-print-directory $(FAST_PICTURE) $(FAST_PICTURE_ROUTED)
+
+$(FAST_PICTURE) $(FAST_PICTURE_ROUTED) &: $(FAST_FINAL_DEF) flow/picture.tcl
+	$(call draw_pictures,$(FAST_FINAL_DEF),$(FAST),$(FAST_PICTURE),$(FAST_PICTURE_ROUTED))
