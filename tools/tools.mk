@@ -5,3 +5,4 @@ EQUIV_CHECK  := python3 tools/eqcheck.py
 SCAN_SHIFT   := tools/scan_shift.sh
 FOUR_STATE   := tools/four_state.sh
 IDLE_POWER   := tools/idle_power.sh
+LATENCY      := tools/latency.sh
