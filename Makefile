@@ -64,7 +64,7 @@ endef
 TIMED = /usr/bin/time -f "$(1) %e s" -a -o $(BUILD)/times.txt
 
 .PHONY: all synth floorplan place cts clocks grt route final paths picture early check_floorplan check_floorplan_bad FORCE
-all: synth floorplan place cts route final picture check_floorplan eco
+all: synth floorplan place cts route final picture check_floorplan eco fast fast_picture
 
 # synthesis
 synth: $(NETLIST)
@@ -255,6 +255,14 @@ scan_enable_bad: $(FINAL_DEF) scripts/scan_enable.tcl
 			|| { echo "scan_enable_bad: '$$message' was not found"; tail -5 $(BUILD)/scan_enable_bad_$$mode.log; exit 1; }; \
 	done
 
+# segment latency from issue to bank write in the RTL of the level, and a copy with four stages added that must fail
+.PHONY: latency latency_bad
+latency:
+	$(LATENCY) --design $(DESIGN_JSON) --out $(BUILD)/latency
+
+latency_bad:
+	$(LATENCY) --design design.json --patch tests/cases/latency_bad/four_stages.patch --out $(BUILD)/latency_bad
+
 # router and timing reports of the final stage, and a bad case that must fail on every kind of item in it
 ROUTE_BAD_ITEMS := routing:rules/Short/M4 slack:setup/func/slow routing:opens sdc:shift/unmatched
 
@@ -273,13 +281,14 @@ check_route_bad:
 CI_OUT := build/ci
 
 .PHONY: ci ci_function ci_flow ci_checks ci_eco check_route check_route_bad
-ci: ci_function ci_flow ci_checks ci_eco
+ci: ci_function ci_flow ci_checks ci_eco ci_fast
 
 ci_function:
 	$(PYTHON) -m unittest
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function -j $(THREADS)
 	$(FOUR_STATE)
 	$(FOUR_STATE) --patch tests/cases/four_state_bad/lost_valid_reset.patch
+	$(MAKE) --no-print-directory latency latency_bad
 
 ci_flow: final check_floorplan check_floorplan_bad check_vt check_vt_bad check_route check_route_bad check_clones check_clones_bad \
 	clone_proof clone_proof_bad
@@ -297,7 +306,7 @@ ci_checks: final
 # the ECO through detailed routing, its function checks, the proof of its netlist and the scan shift on both releases
 ci_eco: eco_final eco_synth
 	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/eco_function -j $(THREADS)
-	$(MAKE) --no-print-directory eco_equivalence eco_scan_shift
+	$(MAKE) --no-print-directory eco_equivalence eco_scan_shift eco_latency
 
 # every register copy of the final netlist traced to its register and the RTL, and a hand-written
 # bad case that must fail on each kind of fault in it
@@ -353,19 +362,23 @@ idle_power_bad: $(FINAL_DEF)
 # the ECO of release 1.1
 include eco/eco.mk
 
-# whole sign-off of the final block and of the ECO, each followed by the project's own checks; every step runs
+# whole sign-off of the final block, the ECO and the 1.6 GHz grade, each followed by the project's own checks; every step runs
 # and any failure fails the target
 SIGNOFF_OUT     := build/signoff/$(DESIGN)
 ECO_SIGNOFF_OUT := build/signoff/$(DESIGN)_eco
-OWN_CHECKS      := check_floorplan check_vt check_route check_clones clone_proof clocks idle_power check_views ci_checks
+FAST_SIGNOFF_OUT := build/signoff/$(DESIGN)_fast
+OWN_CHECKS      := check_floorplan check_vt check_route check_clones clone_proof clocks idle_power check_views ci_checks latency latency_bad \
+	scan_enable
 
 .PHONY: signoff idle_power idle_power_bad
-signoff: final views eco_final eco_synth eco_views
+signoff: final views eco_final eco_synth eco_views fast_final fast_views
 	status=0; \
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) -j $(THREADS) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; done; \
 	signoff run signoff/$(DESIGN)_eco.toml --out $(ECO_SIGNOFF_OUT) -j $(THREADS) || status=1; \
 	for check in $(ECO_OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; done; \
+	signoff run signoff/$(DESIGN)_fast.toml --out $(FAST_SIGNOFF_OUT) -j $(THREADS) || status=1; \
+	for check in $(FAST_OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; done; \
 	exit $$status
 
 # the 1.6 GHz grade of release 1.2

@@ -150,6 +150,11 @@ eco_check_views: $(ECO_VIEW_OUTPUTS)
 eco_scan_enable: $(ECO_FINAL_DEF) scripts/scan_enable.tcl
 	$(call scan_enable_report,$(ECO_FINAL),held,constraints/shift.sdc)
 
+# segment latency in the patched RTL
+.PHONY: eco_latency
+eco_latency: $(ECO)/stamps/sources.done
+	$(LATENCY) --design $(ECO_DESIGN) --out $(ECO)/latency
+
 # the ECO netlist against the patched RTL, with the scan flops in functional mode and the copies merged
 eco_equivalence: $(ECO_FINAL_DEF) $(ECO_NETLIST)
 	$(EQUIV_CHECK) --design $(ECO_DESIGN) --name eco --scan --merge-copies $(ECO_FINAL)/$(DESIGN).v $(ECO)/synth/stages
@@ -161,4 +166,4 @@ eco_scan_shift: $(ECO_FINAL_DEF) $(FINAL_DEF) $(ECO)/stamps/sources.done
 	$(SCAN_SHIFT) --db $(ECO_FINAL)/$(DESIGN).odb --tb $(ECO)/tb/scan_shift_tb.sv --out $(ECO)/scan_eco --broken cut
 
 ECO_OWN_CHECKS := eco_check_floorplan eco_check_vt eco_check_route eco_check_clones eco_clone_proof eco_clocks \
-	eco_idle_power eco_check_views eco_equivalence eco_scan_shift eco_enable_slack
+	eco_idle_power eco_check_views eco_equivalence eco_scan_shift eco_enable_slack eco_latency eco_scan_enable

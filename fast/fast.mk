@@ -25,7 +25,7 @@ $(FAST)/stamps/sources.done: $(FAST)/stamps/sources
 
 # stages and checks of the block, run on this level; the floorplan reads release 1.1's outline and pins
 FAST_TARGETS := synth floorplan place cts grt route final paths clocks early check_floorplan check_vt check_route \
-	clone_proof clone_proof_bad views check_views scan_enable
+	clone_proof clone_proof_bad views check_views scan_enable latency
 
 .PHONY: $(addprefix fast_,$(FAST_TARGETS))
 $(addprefix fast_,$(FAST_TARGETS)): fast_%: $(FAST)/stamps/sources.done $(ECO_FINAL_DEF)
@@ -58,3 +58,15 @@ fast_picture: fast_final
 
 $(FAST_PICTURE) $(FAST_PICTURE_ROUTED) &: $(FAST_FINAL_DEF) flow/picture.tcl
 	$(call draw_pictures,$(FAST_FINAL_DEF),$(FAST),$(FAST_PICTURE),$(FAST_PICTURE_ROUTED))
+
+# own checks of the block on this level
+FAST_OWN_CHECKS := fast_check_floorplan fast_check_vt fast_check_route fast_check_clones fast_clone_proof fast_clocks \
+	fast_idle_power fast_check_views fast_equivalence fast_scan_shift fast_scan_enable fast_latency
+
+# continuous integration: the level through detailed routing, its function groups, early checks, proof, scan shift,
+# scan_en arrival and latency
+.PHONY: ci_fast
+ci_fast: fast_final
+	signoff run signoff/$(DESIGN)_fast.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/fast_function -j $(THREADS)
+	signoff run signoff/$(DESIGN)_fast.toml --early $(FAST_BUILD)/place/$(DESIGN).def --out $(CI_OUT)/fast_early -j $(THREADS)
+	$(MAKE) --no-print-directory fast_equivalence fast_scan_shift fast_scan_enable fast_latency
