@@ -8,9 +8,11 @@ power plans, and the design's own hazards. Findings R1 to R12 come from that
 check and cases N1 to N5 from a later reading of the plan. Findings A1 to A5
 come from a reading of the record bands and lane masks that mend N1. Findings
 E1 to E3 come from a reading of the memory hold that release 1.1 adds to the
-released design as an ECO. A finding of high
-severity makes the block fail its function or a target in normal use. One of
-medium severity does so only at a mode change, a reset or a rare input.
+released design as an ECO. Findings F1 to F5 come from a reading of the
+1.6 GHz grade of release 1.2 against its budgets. A finding of high severity
+makes the block fail its function or a target in normal use. One of medium
+severity does so only at a mode change, a reset or a rare input. One of low
+severity misstates a figure without making the block fail.
 
 The run column names the testbench or flow run that covers each finding.
 
@@ -353,6 +355,76 @@ The run column names the testbench or flow run that covers each finding.
        the test program, stated in the interface's ordering and collisions
        table and in the integration notes' scan section.
      - |run-E3|
+   * - F1
+     - A speed patch applied to the ECO's RTL copy changes the RTL that
+       release 1.1's netlist is proved against. The copy is synthesized again
+       when its content changes, a 13-stage netlist meets the 12-stage
+       database of release 1.1 with its 45 added cells, and the proof fails.
+       Left out of the ECO's patch list, the patch is dropped at the next
+       rebuild.
+     - high
+     - fixed
+     - The grade has an RTL copy of its own, the memory hold patch and then
+       any speed patch applied to the released RTL, named by its own design
+       description. The ECO's copy is not touched.
+     - release 1.1's netlist still proved equal to its copy, and its final
+       DEF unchanged, after the grade is built
+     - |run-F1|
+   * - F2
+     - Sign-off runs the bench at the first clock of the design description,
+       and release 1.1's description gives 0.68 ns. The workload then runs at
+       680 ps, power must come from a run within 1% of the SDC's period, and
+       power and the drop that rests on it fail. ``+period_ns=0.625`` in the
+       plusargs fails the run that applies 0.68 ns. The mode constraints create
+       ``clk`` at 680 ps with three 680 ps bounds, against the locked limits
+       at 0.625 ns, and the idle power check runs the bench at 680 ps.
+     - high
+     - fixed
+     - The grade has its own design description at 0.625 ns and mode
+       constraints that set the core period to 625 ps before reading the
+       block's, so the clock, the scan budgets and the one-period bounds
+       follow it. Releases 1.0 and 1.1 keep 680 ps. The idle power check runs
+       the bench at the level's period.
+     - the bench, power and ir items of the grade's sign-off, and the final
+       DEF checksums of releases 1.0 and 1.1
+     - |run-F2|
+   * - F3
+     - The accumulator's latency assertion loads ``s9_issue_cycle`` with the
+       current cycle less a constant in every cycle, so it computes 12 stages
+       whatever the pipeline holds and passes with 16 stages as well. The
+       bench measures no latency.
+     - high
+     - fixed
+     - A latency check of the project's own, bound into the RTL simulation of
+       the bench, carries each segment's issue cycle to its bank write and
+       holds every write to 15 cycles on every level.
+     - the latency check on each level, and on a copy with four stages added,
+       which must fail
+     - |run-F3|
+   * - F4
+     - The plan ran release 1.1's extra bench on the grade's netlist. That
+       bench raises ``scan_en`` for ring commits and edges, and on the
+       scan-inserted netlist every flop then shifts, the ring node never
+       answers and the run fails.
+     - high
+     - fixed
+     - The extra bench runs on the grade's RTL copy, and the gate-level check
+       of the memory hold stays in the scan shift simulation.
+     - the extra bench in the grade's sign-off, and the scan shift simulation
+       with the memory check on the grade's netlist
+     - |run-F4|
+   * - F5
+     - The plan took the add path's 512 ps, which already holds setup,
+       uncertainty and OCV, as 520 ps before margins and called for SLVT
+       there. In LVT at 625 ps the add path keeps 113 ps, and the read path,
+       whose select spans 16 banks, 176 ps.
+     - low
+     - fixed
+     - The budget is corrected (Render engine specification, 1.6 GHz grade),
+       and SLVT is aimed at the paths from ``issue_column`` into
+       ``distance_sum``, the Newton step and the interpolation.
+     - the worst paths of the grade's routed block at SS
+     - |run-F5|
 
 .. |run-R1| replace:: bench run ``test=back_to_back``
 .. |run-R2| replace:: bench run ``test=core_reset``; gate-level simulation from random starts and all ones (sign-off gatesim)
@@ -379,3 +451,8 @@ The run column names the testbench or flow run that covers each finding.
 .. |run-E1| replace:: every bench run with ``scan_en`` low; sign-off gatesim of the unchanged bench on the ECO netlist (runs, memory hold ECO)
 .. |run-E2| replace:: gate-level scan shift simulation with the memory check, failing on the release 1.0 netlist and passing on the ECO netlist (runs, memory hold ECO)
 .. |run-E3| replace:: none; Render engine interface, Ordering and collisions, and Render engine integration notes, Scan
+.. |run-F1| replace:: ``make eco_equivalence``; checksum of release 1.1's final DEF before and after the grade
+.. |run-F2| replace:: sign-off of ``render_engine_fast``, items bench, power and ir; ``make fast_idle_power``; checksums of the final DEF of releases 1.0 and 1.1
+.. |run-F3| replace:: ``make latency``, ``make eco_latency`` and ``make fast_latency``; ``make latency_bad``, which must fail the copy
+.. |run-F4| replace:: sign-off of ``render_engine_fast``, extra bench ``memory_hold_tb`` with ``+test=scan_hold``; ``make fast_scan_shift``
+.. |run-F5| replace:: five worst paths of the grade's routed block at SS and FF (``make fast_paths``)

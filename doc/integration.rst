@@ -9,7 +9,8 @@ flat ASAP7 block of 186.894 x 116.910 um with 529 signal pins, a core clock of
 (``fakeram_256x128``) and sixteen 128x64 register files
 (``fakeregfile_128x64``), both abstract models of the kit. The function is
 given in the Render engine specification and the ports and protocols in the
-Render engine interface.
+Render engine interface. A 1.6 GHz grade with a core clock of 625 ps takes the
+same place in the chip (see 1.6 GHz grade).
 
 Hand-off views
 --------------
@@ -647,3 +648,32 @@ table SRAM). The register files' Liberty alone gives about 8.1 mW each, so the
 macros dominate the power, and the static drop rests on that power. The outline
 rests on the abstract macro sizes. These figures change when real macros
 replace the abstract ones.
+
+1.6 GHz grade
+-------------
+
+Release 1.2 adds ``render_engine_fast``, the function of release 1.1 with
+``clk`` at 625 ps (1.6 GHz). It is a drop-in for release 1.1. The module and
+port names, the outline of 186.894 x 116.910 um, the 529 signal pins with their
+shapes, layers and places, and the pin order are those of release 1.1, so the
+chip takes either grade without a change to its floorplan. Sign-off holds the
+ports, pins, pin order and outline against the final DEF of release 1.1. Inside
+the outline the cells, the clock tree and the register copies are new, and the
+macros stand at the same places.
+
+The grade's views are written by ``make fast_views`` into ``build/fast/views``,
+with the file names of the table under Hand-off views. The timing models, the
+parasitics, the clone list and the scan chain lengths rest on the grade's own
+netlist, so the views of the two grades must not be mixed. The timing models
+are extracted at SS and FF with the grade's own functional constraints, and
+its two SDC files give ``clk`` a period of 625 ps, with the scan budgets at
+312.5 ps and the crossing and reset bounds at 625 ps (Render engine interface,
+Ports). The clock insertion delay in the models is that of the grade's tree,
+so the chip balances its port registers against these models. A scan test
+program takes the chain lengths from the grade's netlist.
+
+``ring_clk``, the uncertainties, the port budgets in absolute time and scan
+shift at 10 ns are unchanged. Sign-off of the grade adds the memories' power
+estimates scaled with the clock, 1.63 mW a register file and 2.72 mW for the
+table SRAM, and its power and static drop are estimates in the same way as
+those of release 1.0 (see Figures and estimates).

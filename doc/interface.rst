@@ -162,6 +162,15 @@ output drives 5 fF. In scan shift (mode ``shift``) both clocks run at 10 ns,
 ``scan_en`` is high, and every port has 5 ns of input and output delay. The
 rules of a scan test are given under Scan test.
 
+The 1.6 GHz grade of release 1.2 (``render_engine_fast``) has the same ports,
+protocols, registers and latency in cycles. Only the clock differs. ``clk``
+has a period of 625 ps, and the entries that follow the period change with
+it, so the resets are bounded to 625 ps and ``scan_en``, ``scan_in[14:0]`` and
+``scan_out[14:0]`` have 312.5 ps. The edge, tile and ring budgets are the same
+in absolute time. The settling bounds of the ring crossing under Node
+behaviour are given for a core clock of 680 ps, and the faster clock does not
+lengthen them.
+
 Edge stream
 -----------
 

@@ -7,7 +7,8 @@ tile pair to the comparator while the next pair renders. It is one flat
 block, ``render_engine``, on ASAP7, closed at 680 ps at the slow corner
 (SS, 0.63 V, 100 C). Twelve pixel lanes (``LANES`` = 12) evaluate a
 12-pixel row segment in every cycle and update the pixels of the segment
-that lie in the edge's band.
+that lie in the edge's band. Release 1.2 adds a 1.6 GHz grade of the same
+design at 625 ps (see 1.6 GHz grade).
 
 The ports and registers are listed in the interface description (Render
 engine interface). This document gives the function bit by bit, the
@@ -351,9 +352,18 @@ holds its register's value once both have taken a clock edge. Scan shift loads a
 copy and its register independently, so a core reset follows a scan test
 before rendering, as after power-up.
 
-The latency of 12 stages is fixed. The requirement allows 15, set by the
-accumulator's hazard window, and an RTL assertion holds every segment to
-that bound.
+The latency of 12 stages is fixed. The requirement allows 15 cycles, set by
+the accumulator's hazard window. The accumulator's RTL assertion on that bound
+cannot fail, because it loads ``s9_issue_cycle`` with the current cycle less a
+constant in every cycle and so reports 12 stages whatever the pipeline holds.
+The bound is checked by the project's latency check instead (``make latency``,
+and ``make eco_latency`` and ``make fast_latency`` on the other levels). A
+checker bound into the RTL simulation of the bench carries each segment's
+issue cycle to its bank write and fails on any write later than 15 cycles. It
+must fail on a copy of the RTL with four stages added (``make latency_bad``).
+The largest latency seen over the sustained workload (1,440 writes) and the
+overlap case, whose edges share words one to three segments apart (5,574
+writes), is 12 cycles on every level.
 
 Accumulator
 -----------
@@ -1058,3 +1068,129 @@ the placed count is expected about a fifth above the synthesized one: near
 could not reach the throughput goal. With 12 lanes the goal is 11.7 band
 pixels a cycle. The figures are from the synthesis run recorded in the run
 table.
+
+1.6 GHz grade
+-------------
+
+The 1.6 GHz grade, ``render_engine_fast``, is the function of release 1.1 with
+``clk`` at 625 ps at SS (0.63 V, 100 C). Its RTL is a copy of its own, the
+released RTL with the memory hold patch of release 1.1 applied. No speed patch
+was needed, so the pipeline keeps its twelve stages and the latency in cycles
+is that given under Pipeline.
+
+The grade is implemented anew from synthesis to GDS at 625 ps, with repair at
+both corners. The die, the core rows and the pins with their shapes, layers and
+order are read from the final DEF of release 1.1, and the block's own macro
+placement puts the macros at the same places (see Floorplan). The constraints
+of both modes set the core period to 625 ps and then read those of the block,
+so the clock, the scan port budgets and the one-period bounds follow it.
+Releases 1.0 and 1.1 keep 680 ps. The uncertainties, the OCV, the edge, tile
+and ring budgets in absolute time and scan shift at 10 ns are those of the
+block.
+
+Budgets at 625 ps
+~~~~~~~~~~~~~~~~~
+
+The budgets are derived as at 680 ps, at SS with 20 ps of setup uncertainty
+and 5% OCV. The add path of the accumulate loop is unchanged at 512 ps with its
+setup, uncertainty and OCV (see Accumulate loop budget), so it keeps 113 ps in
+LVT.
+
+The read path is taken here with the select among 16 banks that the
+accumulator has (see Accumulator). The table under Accumulate loop budget
+counts an 8:1 select, which is one 2:1 level short. That level costs about
+32 ps, so the read path is 449 ps and kept about 231 ps at 680 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - read path (ps)
+   * - launch
+     - 240, macro clock to output 218 x 1.10 (estimate)
+   * - wire
+     - 20, up to 60 um
+   * - select
+     - 127, 16:1 bank select, four 2:1 levels
+   * - setup of a scan flop
+     - 25
+   * - setup uncertainty
+     - 20
+   * - 5% OCV on the data path outside the macro
+     - 7
+   * - 5% OCV on each clock branch below the common point
+     - 10
+   * - total
+     - 449
+   * - slack at 625 ps
+     - 176
+
+The early tap of the macro clock pins adds about 50 ps to the read path. Both
+paths of the loop meet the period in LVT, so no SLVT is spent on them.
+
+The other budgets follow from the period. The edge and tile budgets are fixed
+in absolute time by the partners beside the block, so the block's share of the
+cycle shrinks by 55 ps. Their figures below come before the uncertainty and the
+OCV.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - derivation
+     - ps
+   * - slack of the root gate's enable path (see Enable path)
+     - 625 + 30 - 300 - 75 - 10 - 50 - 20 - 14
+     - 186
+   * - edge inputs to the skid buffer, and ``edge_tready`` to its port
+     - 625 - 250
+     - 375
+   * - tile outputs from the drain's output register, and ``tile_tready`` to
+       its registers
+     - 625 - 270
+     - 355
+   * - input and output delay of ``scan_in[14:0]``, ``scan_out[14:0]`` and
+       ``scan_en`` in mode ``func``
+     - 625 / 2
+     - 312.5
+   * - bound of the crossings and the resets
+     - one core period
+     - 625
+   * - window of the port registers around the mean clock arrival
+     - 5% of 625
+     - 31
+
+The leaf latency can grow to about 470 ps before the root gate limits the
+clock. The scan port budgets leave the other 312.5 ps to the path inside the
+block, and chain 15 keeps 5 ns on ``ring_clk``. The tree is still planned to
+30 ps for the port registers.
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+Cells are LVT by default. Timed at 625 ps, the routed block of release 1.0 fails
+by up to 43 ps at 892 endpoints. Its worst paths run from the sequencer's
+``issue_column`` into the lanes' ``distance_sum`` (the broadcast fanout into
+the first distance stage), then through the Newton step of the normal and the
+lanes' interpolation. SLVT goes to those paths. SLVT cells must stay at or
+below 35% of the standard cells of the final block. The first routed run of
+the grade had 25.1% of its 56,559 cells in SLVT.
+
+Broadcast register copies
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The copies of the broadcast registers, those of ``issue_column`` among them,
+are planned again from the grade's own placed timing at 625 ps, by the same
+placement step and rule as under Pipeline. A register whose loads spread over
+more than 24 um gets copies when its worst path comes within 62.5 ps of
+failing, a tenth of the new period. The copies of the grade therefore differ
+from those of release 1.1, and its clone list, clone check and copy proof
+belong to its own netlist.
+
+Power
+~~~~~
+
+Power rises with the clock, by about 9% over the 204.6 mW of release 1.0, and
+the static drop from 2.32% to about 2.5%, under the 3% limit (estimates).
+Sign-off adds the memories' estimates scaled with the clock from 1.47 GHz,
+1.63 mW a regfile and 2.72 mW for the table SRAM.
