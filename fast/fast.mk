@@ -70,3 +70,12 @@ ci_fast: fast_final
 	signoff run signoff/$(DESIGN)_fast.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/fast_function -j $(THREADS)
 	signoff run signoff/$(DESIGN)_fast.toml --early $(FAST_BUILD)/place/$(DESIGN).def --out $(CI_OUT)/fast_early -j $(THREADS)
 	$(MAKE) --no-print-directory fast_equivalence fast_scan_shift fast_scan_enable fast_latency
+
+# starting point: the routed database of release 1.0 timed at 625 ps at SS on the flow's parasitics
+.PHONY: fast_start
+fast_start: $(FINAL_DEF) scripts/endpoint_slack.tcl
+	$(CORNER_LIBS); \
+	LIBS="$$SLOW_LIBS" CORNER=slow MARGIN_PS=40 FINAL_DB=$(BUILD)/final/$(DESIGN).odb FINAL_SPEF=$(BUILD)/final/$(DESIGN).spef \
+	MODE_SDC=constraints/func_fast.sdc REPORT=$(FAST)/start.txt $(PNR_EXE) -exit scripts/endpoint_slack.tcl \
+		> $(FAST)/start.log 2>&1 || { tail -20 $(FAST)/start.log; exit 1; }
+	@cat $(FAST)/start.txt

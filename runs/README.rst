@@ -342,3 +342,39 @@ on global routes in parentheses. Each row names its record.
      - 0
      - 14,347
      - release_1_1.rst
+   * - 1.6 GHz grade, release 1.0 timed at 625 ps
+     - final of release 1.0, timed by ``make fast_start``
+     - -43.2
+     - -16,294
+     - n/a
+     - n/a
+     - n/a
+     - 14,298
+     - speed_grade.rst
+   * - 1.6 GHz grade, synthesis at 625 ps, placement
+     - placement
+     - +11.0 (after repair; -98.3 before)
+     - 0 (-23,309 before)
+     - n/a
+     - n/a
+     - n/a
+     - 14,327
+     - speed_grade.rst
+   * - 1.6 GHz grade, synthesis at 625 ps, final
+     - final
+     - +9.6
+     - 0
+     - +10.1 at FF, +24.1 at SS
+     - 48 congested gcells, all with free tracks
+     - 0
+     - 14,701
+     - speed_grade.rst
+   * - 1.6 GHz grade, whole sign-off, first
+     - sign-off, FAIL on record alone
+     - +7.6
+     - 0
+     - +9.1 at FF, +21.6 at SS
+     - n/a
+     - 0
+     - 14,701
+     - speed_grade.rst
