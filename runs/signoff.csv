@@ -37,3 +37,22 @@ render_engine_eco,setup_slack_ns,0.015857
 render_engine_eco,synth_cells,47556
 render_engine_eco,timed_endpoints,40829
 render_engine_eco,wire_length_um,443975
+render_engine_fast,bench_cycles,45093
+render_engine_fast,bench_idle_end_ns,28228.5
+render_engine_fast,bench_idle_start_ns,26028.1
+render_engine_fast,bench_load_end_ns,25298.9
+render_engine_fast,bench_load_start_ns,24758
+render_engine_fast,bench_pixels_per_cycle,12
+render_engine_fast,cell_area_um2,8681.76
+render_engine_fast,core_area_um2,20556
+render_engine_fast,die_area_um2,21849.8
+render_engine_fast,excepted_endpoints,868
+render_engine_fast,exceptions,8
+render_engine_fast,hold_slack_ns,0.009141
+render_engine_fast,max_delays_ns,0.625
+render_engine_fast,period_ns,0.625
+render_engine_fast,power_mw,224.519
+render_engine_fast,setup_slack_ns,0.007556
+render_engine_fast,synth_cells,48134
+render_engine_fast,timed_endpoints,40837
+render_engine_fast,wire_length_um,445006
