@@ -378,3 +378,22 @@ on global routes in parentheses. Each row names its record.
      - 0
      - 14,701
      - speed_grade.rst
+   * - release 1.2, make signoff from a clean checkout
+     - sign-off, PASS on release 1.0, the ECO and the grade, every own check
+       passing
+     - +7.6
+     - 0
+     - +9.1 at FF, +21.6 at SS
+     - n/a
+     - 0
+     - 14,701
+     - release_1_2.rst
+   * - release 1.2, release bars
+     - sign-off, PASS
+     - +7.6
+     - 0
+     - +9.1 at FF, +21.6 at SS
+     - n/a
+     - 0
+     - 14,701
+     - release_1_2.rst

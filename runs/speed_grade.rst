@@ -90,3 +90,7 @@ mutants (96.7%, 95% in control logic), 12.0 band pixels a cycle. The frozen
 check held ports, pins, pin order and outline against release 1.1. The one
 surviving mutant is bank 8 read in every cycle, which only wastes power, as in
 releases 1.0 and 1.1.
+
+Run again with ``--record`` on the same build, it gave SIGNOFF PASS with 29
+checks and the same figures, and wrote the grade's rows into
+``runs/signoff.csv``.
