@@ -291,7 +291,7 @@ ci_function:
 	$(MAKE) --no-print-directory latency latency_bad
 
 ci_flow: final check_floorplan check_floorplan_bad check_vt check_vt_bad check_route check_route_bad check_clones check_clones_bad \
-	clone_proof clone_proof_bad
+	clone_proof clone_proof_bad scan_enable_bad
 	signoff run signoff/$(DESIGN).toml --early $(PLACE_DEF) --out $(CI_OUT)/early -j $(THREADS)
 	cat $(BUILD)/times.txt
 
@@ -316,7 +316,7 @@ CLONES_BAD_ITEMS := 'D from depth_0' 'clock from ring_clk' 'does not match SDFHx
 
 .PHONY: check_clones check_clones_bad
 check_clones: $(FINAL_DEF)
-	$(PYTHON) scripts/check_clones.py $(BUILD)/place/clones.tsv $(BUILD)/final/$(DESIGN).v
+	$(PYTHON) scripts/check_clones.py $(BUILD)/place/clones.tsv $(BUILD)/final/$(DESIGN).v --design $(DESIGN_JSON)
 
 check_clones_bad:
 	@mkdir -p $(BUILD)

@@ -5,7 +5,6 @@ FAST_PATCHES   := $(ECO_PATCHES) $(sort $(wildcard fast/speed/*.patch))
 FAST_BUILD     := $(FAST)/flow
 FAST_FINAL     := $(FAST_BUILD)/final
 FAST_FINAL_DEF := $(FAST_FINAL)/$(DESIGN).def
-FAST_NETLIST   := $(FAST_BUILD)/synth/$(DESIGN).v
 FAST_VIEWS     := $(FAST)/views
 FAST_MAKE      := $(MAKE) --no-print-directory BUILD=$(FAST_BUILD) DESIGN_JSON=$(FAST_DESIGN) SDC_SUFFIX=_fast \
 	FLOW_CONFIG=fast/config.mk VIEWS=$(FAST_VIEWS) LEVEL_NAME=$(DESIGN)_fast SCAN_MEMORY=held \
@@ -25,17 +24,14 @@ $(FAST)/stamps/sources.done: $(FAST)/stamps/sources
 
 # stages and checks of the block, run on this level; the floorplan reads release 1.1's outline and pins
 FAST_TARGETS := synth floorplan place cts grt route final paths clocks early check_floorplan check_vt check_route \
-	clone_proof clone_proof_bad views check_views scan_enable latency
+	check_clones clone_proof clone_proof_bad views check_views scan_enable latency
 
 .PHONY: $(addprefix fast_,$(FAST_TARGETS))
 $(addprefix fast_,$(FAST_TARGETS)): fast_%: $(FAST)/stamps/sources.done $(ECO_FINAL_DEF)
 	$(FAST_MAKE) $*
 
 # own checks that take this level's description, constraints or benches
-.PHONY: fast_check_clones fast_equivalence fast_scan_shift fast_idle_power
-fast_check_clones: fast_final
-	$(PYTHON) scripts/check_clones.py $(FAST_BUILD)/place/clones.tsv $(FAST_FINAL)/$(DESIGN).v --design $(FAST_DESIGN)
-
+.PHONY: fast_equivalence fast_scan_shift fast_idle_power
 fast_equivalence: fast_final
 	$(EQUIV_CHECK) --design $(FAST_DESIGN) --name fast --scan --merge-copies $(FAST_FINAL)/$(DESIGN).v \
 		$(FAST_BUILD)/synth/stages
@@ -74,6 +70,7 @@ ci_fast: fast_final
 # starting point: the routed database of release 1.0 timed at 625 ps at SS on the flow's parasitics
 .PHONY: fast_start
 fast_start: $(FINAL_DEF) scripts/endpoint_slack.tcl
+	@mkdir -p $(FAST)
 	$(CORNER_LIBS); \
 	LIBS="$$SLOW_LIBS" CORNER=slow MARGIN_PS=40 FINAL_DB=$(BUILD)/final/$(DESIGN).odb FINAL_SPEF=$(BUILD)/final/$(DESIGN).spef \
 	MODE_SDC=constraints/func_fast.sdc REPORT=$(FAST)/start.txt $(PNR_EXE) -exit scripts/endpoint_slack.tcl \
