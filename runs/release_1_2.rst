@@ -90,3 +90,10 @@ mutant, bank 8 read in every cycle, only wastes power. The latency check reads
 the accumulator's write port, not the macros' write enables. Power and IR drop
 rest on the memories' abstract models with their estimates scaled with the
 clock, and the DRC deck runs on 46 of the die's 228 windows.
+
+CI
+--
+
+``.ci/run`` on a clean clone of ``7b8701c`` with an empty ``HOME`` and an
+empty build folder ended with exit status 0 in 29 minutes 15 seconds on 8
+threads. It rebuilt the three levels to the final DEFs above.
