@@ -353,11 +353,14 @@ check_vt_bad:
 include flow/views.mk
 
 # idle against full-load standard-cell power on the final block, and an open root gate that must fail
+IDLE_POWER_ARGS = --def $(FINAL_DEF) --spef $(BUILD)/final/$(DESIGN).spef --netlist $(BUILD)/final/$(DESIGN).v \
+	--sdc constraints/func$(SDC_SUFFIX).sdc --design $(DESIGN_JSON) --out $(BUILD)/power
+
 idle_power: $(FINAL_DEF)
-	$(IDLE_POWER) --def $(FINAL_DEF) --spef $(BUILD)/final/$(DESIGN).spef --netlist $(BUILD)/final/$(DESIGN).v
+	$(IDLE_POWER) $(IDLE_POWER_ARGS)
 
 idle_power_bad: $(FINAL_DEF)
-	$(IDLE_POWER) --def $(FINAL_DEF) --spef $(BUILD)/final/$(DESIGN).spef --netlist $(BUILD)/final/$(DESIGN).v --bad
+	$(IDLE_POWER) $(IDLE_POWER_ARGS) --bad
 
 # the ECO of release 1.1
 include eco/eco.mk

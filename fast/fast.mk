@@ -24,14 +24,14 @@ $(FAST)/stamps/sources.done: $(FAST)/stamps/sources
 
 # stages and checks of the block, run on this level; the floorplan reads release 1.1's outline and pins
 FAST_TARGETS := synth floorplan place cts grt route final paths clocks early check_floorplan check_vt check_route \
-	check_clones clone_proof clone_proof_bad views check_views scan_enable latency
+	check_clones clone_proof clone_proof_bad views check_views scan_enable latency idle_power
 
 .PHONY: $(addprefix fast_,$(FAST_TARGETS))
 $(addprefix fast_,$(FAST_TARGETS)): fast_%: $(FAST)/stamps/sources.done $(ECO_FINAL_DEF)
 	$(FAST_MAKE) $*
 
 # own checks that take this level's description, constraints or benches
-.PHONY: fast_equivalence fast_scan_shift fast_idle_power
+.PHONY: fast_equivalence fast_scan_shift
 fast_equivalence: fast_final
 	$(EQUIV_CHECK) --design $(FAST_DESIGN) --name fast --scan --merge-copies $(FAST_FINAL)/$(DESIGN).v \
 		$(FAST_BUILD)/synth/stages
@@ -39,10 +39,6 @@ fast_equivalence: fast_final
 fast_scan_shift: fast_final
 	$(SCAN_SHIFT) --db $(FAST_FINAL)/$(DESIGN).odb --tb $(FAST)/tb/scan_shift_tb.sv --out $(FAST)/scan --memory held
 	$(SCAN_SHIFT) --db $(FAST_FINAL)/$(DESIGN).odb --tb $(FAST)/tb/scan_shift_tb.sv --out $(FAST)/scan --broken cut
-
-fast_idle_power: fast_final
-	$(IDLE_POWER) --def $(FAST_FINAL_DEF) --spef $(FAST_FINAL)/$(DESIGN).spef --netlist $(FAST_FINAL)/$(DESIGN).v \
-		--sdc constraints/func_fast.sdc --design $(FAST_DESIGN) --out $(FAST)/power
 
 # pictures of the placed and the routed block
 FAST_PICTURE        := doc/layout_fast.png
