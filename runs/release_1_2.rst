@@ -97,3 +97,6 @@ CI
 ``.ci/run`` on a clean clone of ``7b8701c`` with an empty ``HOME`` and an
 empty build folder ended with exit status 0 in 29 minutes 15 seconds on 8
 threads. It rebuilt the three levels to the final DEFs above.
+After the idle power check became one recipe for every level (``f5714ad``),
+the same run on a clean clone ended with exit status 0 in 33 minutes 19
+seconds, with the same three final DEFs.
