@@ -6,3 +6,4 @@ SCAN_SHIFT   := tools/scan_shift.sh
 FOUR_STATE   := tools/four_state.sh
 IDLE_POWER   := tools/idle_power.sh
 LATENCY      := tools/latency.sh
+BANK_EDGES   := tools/bank_edges.sh
