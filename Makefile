@@ -5,6 +5,7 @@ SDC_SUFFIX   :=
 FLOW_CONFIG  := flow/config.mk
 LEVEL_NAME   := $(DESIGN)
 LEVEL_FILES  :=
+LEVEL_CTS_FILES :=
 THREADS      := 8
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -39,7 +40,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOOR_FILES := $(FLOW_CONFIG) flow/write_def.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/check_grid.tcl \
 	flow/taps.tcl flow/pdn.tcl $(LEVEL_FILES)
 PLACE_FILES := $(FLOW_CONFIG) flow/write_def.tcl flow/clone_broadcast.tcl flow/scan_stitch.tcl flow/place_timing.tcl $(LEVEL_FILES)
-CTS_FILES   := $(FLOW_CONFIG) flow/write_def.tcl flow/clock_prepare.tcl flow/clock_finish.tcl $(CONSTRAINTS)
+CTS_FILES   := $(FLOW_CONFIG) flow/write_def.tcl flow/clock_prepare.tcl flow/clock_finish.tcl $(CONSTRAINTS) $(LEVEL_CTS_FILES)
 GRT_FILES   := $(FLOW_CONFIG) flow/write_def.tcl tools/route_prepare.tcl
 ROUTE_FILES := $(FLOW_CONFIG) flow/write_def.tcl tools/route_finish.tcl
 FINAL_FILES := $(FLOW_CONFIG) flow/write_def.tcl flow/final_prepare.tcl flow/final_timing.tcl $(CONSTRAINTS)
@@ -64,7 +65,7 @@ endef
 TIMED = /usr/bin/time -f "$(1) %e s" -a -o $(BUILD)/times.txt
 
 .PHONY: all synth floorplan place cts clocks grt route final paths picture early check_floorplan check_floorplan_bad FORCE
-all: synth floorplan place cts route final picture check_floorplan eco fast fast_picture
+all: synth floorplan place cts route final picture check_floorplan eco fast fast_picture low_power low_power_picture
 
 # synthesis
 synth: $(NETLIST)
@@ -193,7 +194,7 @@ paths: $(FINAL_DEF) scripts/worst_paths.tcl
 
 # insertion delay, skew, macro advance and port registers of the built tree
 clocks: $(CTS_DEF) scripts/clock_report.tcl
-	CLOCK_DB=$(BUILD)/cts/$(DESIGN).odb CLOCK_SDC=constraints/func$(SDC_SUFFIX).sdc REPORT=$(BUILD)/cts/clocks.txt $(CORNER_LIBS) \
+	$(if $(MACRO_LEAD_MIN),MACRO_LEAD_MIN="$(MACRO_LEAD_MIN)") CLOCK_DB=$(BUILD)/cts/$(DESIGN).odb CLOCK_SDC=constraints/func$(SDC_SUFFIX).sdc REPORT=$(BUILD)/cts/clocks.txt $(CORNER_LIBS) \
 	RC_TCL=$(PLATFORM_DIR)/setRC.tcl $(PNR_EXE) -exit scripts/clock_report.tcl > $(BUILD)/cts/clocks.log 2>&1 \
 		|| { tail -20 $(BUILD)/cts/clocks.log; exit 1; }
 	@cat $(BUILD)/cts/clocks.txt
@@ -280,8 +281,20 @@ check_route_bad:
 # continuous integration: function checks, the flow at full size and the project's own checks, each seen to fail on a bad case
 CI_OUT := build/ci
 
-.PHONY: ci ci_function ci_flow ci_checks ci_eco check_route check_route_bad
-ci: ci_function ci_flow ci_checks ci_eco ci_fast
+.PHONY: ci ci_function ci_flow ci_checks ci_eco ci_levels check_route check_route_bad
+ci: ci_function ci_flow ci_checks ci_eco ci_levels
+
+# The grade and the bank clock gates' level both start from the ECO's final DEF and share nothing else, so they run
+# side by side, each with its own log. The ECO's final DEF is built by then and held as it is, so that neither run
+# looks at the stamps of release 1.0 while the other writes them.
+ci_levels: eco_final
+	@mkdir -p $(CI_OUT)
+	$(MAKE) --no-print-directory -o $(ECO_FINAL_DEF) ci_fast > $(CI_OUT)/ci_fast.log 2>&1 & fast=$$!; \
+	$(MAKE) --no-print-directory -o $(ECO_FINAL_DEF) ci_low_power > $(CI_OUT)/ci_low_power.log 2>&1; low_power=$$?; \
+	wait $$fast; fast=$$?; \
+	cat $(CI_OUT)/ci_fast.log $(CI_OUT)/ci_low_power.log; \
+	echo "ci_levels: ci_fast exit $$fast, ci_low_power exit $$low_power"; \
+	[ $$fast -eq 0 ] && [ $$low_power -eq 0 ]
 
 ci_function:
 	$(PYTHON) -m unittest
@@ -365,16 +378,17 @@ idle_power_bad: $(FINAL_DEF)
 # the ECO of release 1.1
 include eco/eco.mk
 
-# whole sign-off of the final block, the ECO and the 1.6 GHz grade, each followed by the project's own checks; every step runs
-# and any failure fails the target
+# whole sign-off of the final block, the ECO, the 1.6 GHz grade and the bank clock gates' level, each followed by the
+# project's own checks; every step runs and any failure fails the target
 SIGNOFF_OUT     := build/signoff/$(DESIGN)
 ECO_SIGNOFF_OUT := build/signoff/$(DESIGN)_eco
 FAST_SIGNOFF_OUT := build/signoff/$(DESIGN)_fast
+LOW_POWER_SIGNOFF_OUT := build/signoff/$(DESIGN)_low_power
 OWN_CHECKS      := check_floorplan check_vt check_route check_clones clone_proof clocks idle_power check_views ci_checks latency latency_bad \
 	scan_enable
 
 .PHONY: signoff idle_power idle_power_bad
-signoff: final views eco_final eco_synth eco_views fast_final fast_views
+signoff: final views eco_final eco_synth eco_views fast_final fast_views low_power_final low_power_views
 	status=0; \
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) -j $(THREADS) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; done; \
@@ -382,7 +396,12 @@ signoff: final views eco_final eco_synth eco_views fast_final fast_views
 	for check in $(ECO_OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; done; \
 	signoff run signoff/$(DESIGN)_fast.toml --out $(FAST_SIGNOFF_OUT) -j $(THREADS) || status=1; \
 	for check in $(FAST_OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; done; \
+	signoff run signoff/$(DESIGN)_low_power.toml --out $(LOW_POWER_SIGNOFF_OUT) -j $(THREADS) || status=1; \
+	for check in $(LOW_POWER_OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; done; \
 	exit $$status
 
 # the 1.6 GHz grade of release 1.2
 include fast/fast.mk
+
+# the bank clock gates of release 1.3
+include low_power/low_power.mk

@@ -82,21 +82,27 @@ $(ECO_FINAL_DEF): $(ECO_ROUTE_DB) $(FINAL_FILES)
 	done
 	ODB_FILE=$(ECO_FINAL)/$(DESIGN).odb DEF_FILE=$@ $(PNR_EXE) -exit flow/write_def.tcl > $(ECO_FINAL)/write_def.log 2>&1
 
-# setup and hold slack at the 33 enable pins and through the hold gate, before and after the ECO
-.PHONY: eco_enable_slack
-eco_enable_slack: $(FINAL_DEF) $(ECO_FINAL_DEF) scripts/enable_slack.tcl
+# setup and hold slack at the enable pins of the final blocks in folders $(1) (before) and $(2) (after), one corner a
+# session, into folder $(3); the bank clock gates' level compares itself with the ECO
+define enable_slack_compare
 	$(CORNER_LIBS); \
-	for design in release:$(BUILD)/final eco:$(ECO_FINAL); do \
+	for design in release:$(1) eco:$(2); do \
 		name=$${design%%:*}; folder=$${design#*:}; \
 		for corner in slow fast; do \
 			if [ $$corner = slow ]; then LIBS="$$SLOW_LIBS"; else LIBS="$$FAST_LIBS"; fi; \
 			LIBS="$$LIBS" CORNER=$$corner FINAL_DB=$$folder/$(DESIGN).odb FINAL_SPEF=$$folder/$(DESIGN).spef \
-			MODE_SDC=constraints/func.sdc REPORT=$(ECO)/enable_$${name}_$$corner.tsv $(PNR_EXE) -exit scripts/enable_slack.tcl \
-				> $(ECO)/enable_$${name}_$$corner.log 2>&1 || { tail -20 $(ECO)/enable_$${name}_$$corner.log; exit 1; }; \
+			MODE_SDC=constraints/func.sdc REPORT=$(3)/enable_$${name}_$$corner.tsv $(PNR_EXE) -exit scripts/enable_slack.tcl \
+				> $(3)/enable_$${name}_$$corner.log 2>&1 || { tail -20 $(3)/enable_$${name}_$$corner.log; exit 1; }; \
 		done; \
 	done
-	$(PYTHON) scripts/enable_slack.py $(ECO)/enable_release_slow.tsv $(ECO)/enable_eco_slow.tsv \
-		$(ECO)/enable_release_fast.tsv $(ECO)/enable_eco_fast.tsv
+	$(PYTHON) scripts/enable_slack.py $(3)/enable_release_slow.tsv $(3)/enable_eco_slow.tsv \
+		$(3)/enable_release_fast.tsv $(3)/enable_eco_fast.tsv
+endef
+
+# setup and hold slack at the 33 enable pins and through the hold gate, before and after the ECO
+.PHONY: eco_enable_slack
+eco_enable_slack: $(FINAL_DEF) $(ECO_FINAL_DEF) scripts/enable_slack.tcl
+	$(call enable_slack_compare,$(BUILD)/final,$(ECO_FINAL),$(ECO))
 
 # own checks of release 1.0, on the ECO block
 .PHONY: eco_check_floorplan eco_check_vt eco_check_route eco_check_clones eco_clone_proof eco_clocks eco_idle_power \

@@ -55,13 +55,17 @@ $(FAST_PICTURE) $(FAST_PICTURE_ROUTED) &: $(FAST_FINAL_DEF) flow/picture.tcl
 FAST_OWN_CHECKS := fast_check_floorplan fast_check_vt fast_check_route fast_check_clones fast_clone_proof fast_clocks \
 	fast_idle_power fast_check_views fast_equivalence fast_scan_shift fast_scan_enable fast_latency
 
-# continuous integration: the level through detailed routing, its function groups, early checks, proof, scan shift,
-# scan_en arrival and latency
-.PHONY: ci_fast
-ci_fast: fast_final
-	signoff run signoff/$(DESIGN)_fast.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/fast_function -j $(THREADS)
+# continuous integration: the level through detailed routing, early checks, proof, scan shift, scan_en arrival, latency
+# and the hooks' bad case. Its RTL and benches are the ECO's, whose function groups CI runs, so CI requires the two
+# copies to be equal instead of running the groups again.
+.PHONY: ci_fast fast_same_sources
+ci_fast: fast_final fast_same_sources release_def_bad
 	signoff run signoff/$(DESIGN)_fast.toml --early $(FAST_BUILD)/place/$(DESIGN).def --out $(CI_OUT)/fast_early -j $(THREADS)
 	$(MAKE) --no-print-directory fast_equivalence fast_scan_shift fast_scan_enable fast_latency
+
+fast_same_sources: $(FAST)/stamps/sources.done $(ECO)/stamps/sources.done
+	diff -r $(ECO)/rtl $(FAST)/rtl
+	diff -r $(ECO)/tb $(FAST)/tb
 
 # starting point: the routed database of release 1.0 timed at 625 ps at SS on the flow's parasitics
 .PHONY: fast_start
@@ -72,3 +76,21 @@ fast_start: $(FINAL_DEF) scripts/endpoint_slack.tcl
 	MODE_SDC=constraints/func_fast.sdc REPORT=$(FAST)/start.txt $(PNR_EXE) -exit scripts/endpoint_slack.tcl \
 		> $(FAST)/start.log 2>&1 || { tail -20 $(FAST)/start.log; exit 1; }
 	@cat $(FAST)/start.txt
+
+# the outline and pin hooks on a hand-written release DEF without rows and without the pin of rst_n, where each must stop
+# with its error
+RELEASE_DEF_BAD := tests/cases/release_def_bad
+
+.PHONY: release_def_bad
+release_def_bad:
+	@mkdir -p $(BUILD)
+	@export TECH_LEF="$(call flow_var,TECH_LEF)" DONT_USE_CELLS="$(call flow_var,DONT_USE_CELLS)"; \
+	for case in "floorplan no rows in" "pins release 1.1 has no pin for 1 of this netlist's ports: rst_n"; do \
+		set -- $$case; hook=$$1; shift; message="$$hook: $$*"; \
+		if HOOK=fast/$$hook.tcl RELEASE_DEF=$(RELEASE_DEF_BAD)/render_engine.def \
+			$(PNR_EXE) -exit $(RELEASE_DEF_BAD)/run_hook.tcl > $(BUILD)/release_def_bad_$$hook.log 2>&1; then \
+			echo "release_def_bad: the $$hook hook passed"; exit 1; \
+		fi; \
+		grep -qF "$$message" $(BUILD)/release_def_bad_$$hook.log \
+			|| { echo "release_def_bad: '$$message' was not found"; tail -5 $(BUILD)/release_def_bad_$$hook.log; exit 1; }; \
+	done

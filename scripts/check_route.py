@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold the routed render engine to its router and timing reports, less what signoff/pending lists."""
+"""Hold the routed render engine to its router and timing reports, less what tb/pending lists."""
 import argparse
 import fnmatch
 import re
@@ -85,7 +85,7 @@ def pending_keys(path, name):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--dir", required=True, type=Path, help="folder of the final stage's reports")
-    parser.add_argument("--pending", type=Path, default=Path("signoff/pending"))
+    parser.add_argument("--pending", type=Path, default=Path("tb/pending"))
     parser.add_argument("--name", default="render_engine")
     args = parser.parse_args()
 

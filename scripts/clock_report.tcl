@@ -117,13 +117,27 @@ foreach clock {clk ring_clk} {
         }
     }
 
-    # macros ahead of the register leaves
+    # macros ahead of the register leaves, and the regfiles' least lead at each corner where a floor is set
+    set least [dict create slow 1e9 fast 1e9]
     foreach pin $macros {
         set line [format "  macro %-52s" [get_full_name $pin]]
         foreach corner {slow fast} {
-            append line [format " %s %.1f ahead" $corner [expr {$leaf_mean($corner) - [arrival $pin $clock $corner]}]]
+            set lead [expr {$leaf_mean($corner) - [arrival $pin $clock $corner]}]
+            append line [format " %s %.1f ahead" $corner $lead]
+            if {[string match *u_buffers* [get_full_name $pin]] && $lead < [dict get $least $corner]} {
+                dict set least $corner $lead
+            }
         }
         say $line
+    }
+    if {[info exists ::env(MACRO_LEAD_MIN)] && $clock eq "clk"} {
+        foreach {corner floor} $::env(MACRO_LEAD_MIN) {
+            say [format "  regfile clock pins lead by at least %.1f ps at %s, floor %.1f ps" [dict get $least $corner] $corner $floor]
+            if {[dict get $least $corner] < $floor} {
+                say "  regfile clock pins lead the leaves by less than the floor at $corner"
+                incr failures
+            }
+        }
     }
 
     # port registers against the mean
@@ -152,6 +166,6 @@ foreach clock {clk ring_clk} {
 }
 close $report
 if {$failures} {
-    puts "clock report: $failures port registers outside the window"
+    puts "clock report: $failures port registers or macro leads outside their bounds"
     exit 1
 }

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Compare the enable pins' slack before and after the ECO, and fail on a negative slack after it.
+"""Compare the enable pins' slack before and after a change (the ECO, or the bank clock gates with their
+enables), and fail on a negative slack after it.
 
 Usage: enable_slack.py RELEASE_SLOW.tsv ECO_SLOW.tsv RELEASE_FAST.tsv ECO_FAST.tsv
 """
@@ -44,8 +45,13 @@ def main(paths):
             return 1
 
     failed = 0
-    print(f"{'pin':44} {'setup SS':>17} {'hold FF':>17}")
-    rows = pins + sorted(name for name in eco_slow if name.startswith("through"))
+    print(f"{'pin':52} {'setup SS':>17} {'hold FF':>17}")
+    added = sorted(name for name in eco_slow if name not in release_slow and not name.startswith("through"))
+    missing = [pin for pin in added if pin not in eco_fast]
+    if missing:
+        print(f"enable slack: {len(missing)} pins missing after the change at FF, first {missing[0]}")
+        return 1
+    rows = pins + added + sorted(name for name in eco_slow if name.startswith("through"))
     for pin in rows:
         setup_before = release_slow.get(pin, ["-"])[0]
         hold_before = release_fast.get(pin, ["-", "-"])[1]
@@ -53,11 +59,14 @@ def main(paths):
         hold_after = eco_fast[pin][1] if pin in eco_fast else "-"
         late = [text for text in (setup_after, hold_after) if value(text) is not None and value(text) < 0]
         failed += bool(late)
-        print(f"{pin:44} {setup_before:>8}{setup_after:>9} {hold_before:>8}{hold_after:>9}"
+        print(f"{pin:52} {setup_before:>8}{setup_after:>9} {hold_before:>8}{hold_after:>9}"
               + ("  FAIL" if late else ""))
-    worst_setup = min(float(eco_slow[pin][0]) for pin in pins)
-    worst_hold = min(float(eco_fast[pin][1]) for pin in pins)
-    print(f"enable slack after the ECO: worst setup {worst_setup:.1f} ps at SS, worst hold {worst_hold:.1f} ps at FF")
+    for group, names in (("", pins), (" of the gate enables", added)):
+        if not names:
+            continue
+        worst_setup = min(float(eco_slow[pin][0]) for pin in names)
+        worst_hold = min(float(eco_fast[pin][1]) for pin in names)
+        print(f"enable slack after the change{group}: worst setup {worst_setup:.1f} ps at SS, worst hold {worst_hold:.1f} ps at FF")
     if failed:
         print(f"enable slack: {failed} pins or paths with negative slack")
         return 1
