@@ -9,10 +9,13 @@ check and cases N1 to N5 from a later reading of the plan. Findings A1 to A5
 come from a reading of the record bands and lane masks that mend N1. Findings
 E1 to E3 come from a reading of the memory hold that release 1.1 adds to the
 released design as an ECO. Findings F1 to F5 come from a reading of the
-1.6 GHz grade of release 1.2 against its budgets. A finding of high severity
-makes the block fail its function or a target in normal use. One of medium
-severity does so only at a mode change, a reset or a rare input. One of low
-severity misstates a figure without making the block fail.
+1.6 GHz grade of release 1.2 against its budgets, and findings H1 to H4 from a
+reading of the bank clock gates of release 1.3. Findings G1 to G5 belong to a
+derivative that was withdrawn and are kept as lessons (see Withdrawn
+derivative). A finding of high severity makes the block fail its function or a
+target in normal use. One of medium severity does so only at a mode change, a
+reset or a rare input. One of low severity misstates a figure without making
+the block fail.
 
 The run column names the testbench or flow run that covers each finding.
 
@@ -425,6 +428,68 @@ The run column names the testbench or flow run that covers each finding.
        ``distance_sum``, the Newton step and the interpolation.
      - the worst paths of the grade's routed block at SS
      - |run-F5|
+   * - H1
+     - A gate in front of a bank clock pin captures its enable earlier than
+       the macro by the gate's delay, and its setup takes the place of the
+       macro's. Bank 0's read enable from the drain keeps +64.7 ps at SS in
+       release 1.1. Behind the block's ``clock_gate`` wrapper (``ICGx1``,
+       186 ps and a 371 ps slew at the 25 fF pin, over the 320 ps limit) that
+       path fails by about 136 ps. An ``ICGx5`` fed from the macro's enable
+       logic keeps only about +11 ps.
+     - high
+     - fixed
+     - Each pin has a ``bank_clock_gate`` with a fixed ``ICGx5`` (about
+       52 ps). Its enable comes from a register beside the bank, loaded a
+       cycle ahead from the next state of the port's enable terms, so the
+       path runs from a nearby register to the gate, planned at about 390 ps
+       of slack at SS.
+     - enable slack of the 32 gate enables, setup at SS and hold at FF, and
+       the level's sign-off slack and electrical checks
+     - |run-H1|
+   * - H2
+     - The planned tap and the block's hooks defeat the gates. Taps one buffer
+       level above the leaves (about 258 ps) left the macro pins 0 to 15 ps
+       ahead without a gate, and a gate after them puts the pins at or behind
+       the leaves. The block's hooks take every ``rclk`` and ``wclk`` pin off
+       the tree and hang both pins of a macro on one buffer, so the 32 gates
+       would drive nothing and the level would sign off at the power of
+       release 1.1.
+     - high
+     - fixed
+     - The level has clock hooks of its own. They take the gates' ``CLK``
+       pins off the tree and feed them from early chains, each gate in place
+       of the last buffer, started on the net ahead of the level-2 buffer so
+       that the pins keep release 1.1's lead with the gate's delay included.
+       A project check holds that each regfile clock pin is driven by a gate
+       of its own.
+     - the gate check on the final DEF, the clock report's macro lead at SS
+       and FF, and sign-off hold at the macro inputs
+     - |run-H2|
+   * - H3
+     - The estimate undercounts the drain. The power window holds 768 drain
+       beats of four reads and four clears besides the segments, so about 13
+       of the 32 regfile clock pins have an edge a cycle, not a quarter. The
+       regfile clocks draw about 52 mW and the block about 130 mW, not
+       110 mW, and a goal set near 110 mW would fail by about 20 mW.
+     - low
+     - fixed
+     - The specification derives the estimate from the accesses counted in the
+       workload's power window, 12.91 pins a cycle and 129.2 mW, and the goal
+       holds ``power_mw`` to the estimate plus 5%, 135.6 mW.
+     - sign-off power and the level's power goal; the gate-level edge count,
+       which must fail on a copy with one gate held open
+     - |run-H3|
+   * - H4
+     - The plan gave the macro pins' lead at FF as at least 35 ps. Release 1.1
+       measured 21 to 29 ps at FF, with hold repair covering the rest at seven
+       macro inputs.
+     - low
+     - fixed
+     - The specification quotes the measured leads, and the level's clock
+       report holds the regfile pins' lead at both corners to at least release
+       1.1's least lead by the same measure.
+     - the level's clock report at SS and FF
+     - |run-H4|
 
 .. |run-R1| replace:: bench run ``test=back_to_back``
 .. |run-R2| replace:: bench run ``test=core_reset``; gate-level simulation from random starts and all ones (sign-off gatesim)
@@ -456,3 +521,38 @@ The run column names the testbench or flow run that covers each finding.
 .. |run-F3| replace:: ``make latency``, ``make eco_latency`` and ``make fast_latency``; ``make latency_bad``, which must fail the copy
 .. |run-F4| replace:: sign-off of ``render_engine_fast``, extra bench ``memory_hold_tb`` with ``+test=scan_hold``; ``make fast_scan_shift``
 .. |run-F5| replace:: five worst paths of the grade's routed block at SS and FF (``make fast_paths``)
+.. |run-H1| replace:: ``make low_power_enable_slack``, the gate enables at SS and FF; sign-off of ``render_engine_low_power``, items slack and electrical
+.. |run-H2| replace:: ``make low_power_check_gates`` on the level's final DEF, with ``make low_power_check_gates_bad``; ``make low_power_clocks``; sign-off hold at the macro inputs
+.. |run-H3| replace:: sign-off of ``render_engine_low_power``, items power and goals; ``make low_power_edges`` and ``make low_power_edges_bad``, which must fail the copy with one gate held open
+.. |run-H4| replace:: ``make low_power_clocks``, at SS and FF
+
+Withdrawn derivative
+--------------------
+
+A derivative of release 1.1 in a smaller outline, for 70% starting
+utilization on a die of 19,900 um2, was reviewed and withdrawn. The macros,
+their keep-outs and the partial blockages of the bank channels (30%) and of
+the strips (60%) leave the placer about 9,600 um2 of free area in that core.
+Placement would run near 83% and end near 88%, against 69% and 74% in release
+1.1. An outline that keeps the placer near 80% saves only about 4.5% of the
+die.
+
+The review's lessons hold for any later outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 94
+
+   * - id
+     - lesson
+   * - G1
+     - The outline is frozen as a count of sites and rows.
+   * - G2
+     - Each pin's rank along its edge is mapped from the released DEF.
+   * - G3
+     - The static drop is solved with the feed points computed again before
+       the outline is frozen.
+   * - G4
+     - CI runs the function groups once for each distinct RTL copy.
+   * - G5
+     - The blocked and capped areas are counted, not only the macros.

@@ -10,7 +10,8 @@ flat ASAP7 block of 186.894 x 116.910 um with 529 signal pins, a core clock of
 (``fakeregfile_128x64``), both abstract models of the kit. The function is
 given in the Render engine specification and the ports and protocols in the
 Render engine interface. A 1.6 GHz grade with a core clock of 625 ps takes the
-same place in the chip (see 1.6 GHz grade).
+same place in the chip (see 1.6 GHz grade), and so does a level with gated bank
+clocks that draws less power at 680 ps (see Bank clock gates).
 
 Hand-off views
 --------------
@@ -677,3 +678,56 @@ shift at 10 ns are unchanged. Sign-off of the grade adds the memories' power
 estimates scaled with the clock, 1.63 mW a register file and 2.72 mW for the
 table SRAM, and its power and static drop are estimates in the same way as
 those of release 1.0 (see Figures and estimates).
+
+Bank clock gates
+----------------
+
+Release 1.3 adds ``render_engine_low_power``, the function of release 1.1 at
+680 ps with a clock gate on each of the 32 clock pins of the banks. A gate
+passes only the edges at which its port is accessed, which lowers the power by
+about 75 mW (estimate). The level is a drop-in for release 1.1. The module and
+port names, the outline of 186.894 x 116.910 um, the 529 signal pins with
+their layers and places, and the pin order are those of release 1.1's final
+DEF, so the chip takes the level in release 1.1's place without a change
+to its floorplan. Ports, timing and behaviour at the ports are those of release
+1.1 (Render engine interface, Ports).
+
+The level's views are written by ``make low_power_views`` into
+``build/low_power/views``, with the file names of the table under Hand-off
+views. The timing models, the parasitics, the clone list and the scan chain
+lengths rest on the level's netlist, so its views must not be mixed with
+those of another level. The clock insertion delay in the timing models is that
+of the level's tree, and the chip balances its port registers against these
+models. The scan chains also hold the 32 registers that drive the gates'
+enables, so a scan test program takes the chain lengths from the level's
+netlist. In shift the gates pass the clock, and the scan test rules of release
+1.1 apply unchanged (see Scan).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - this level (estimate)
+   * - power at TT, sustained workload
+     - 204.6 mW
+     - about 130 mW
+   * - clock pins of the 16 regfiles
+     - 126.5 mW
+     - about 52 mW
+   * - static drop, worse rail
+     - 2.32%
+     - below 2.32%
+
+The saving rests on the abstract regfile model, whose Liberty charges
+1.345 pJ at every edge of both clock pins whether the regfile is accessed or
+not. With a real regfile, each edge that a gate stops saves what the macro
+draws at an edge without an access. About 19.1 of the 32 clock pins are gated
+in an average cycle of the sustained workload, so the block saves about 56 mW
+for each pJ that the macro draws at such an edge. The question for the
+memory's datasheet is therefore the regfile's clock power at an edge with an
+access and at an edge without one. The estimate takes 1.345 pJ for an edge
+without an access, and a macro that draws little at such an edge gains little
+from the gates. Sign-off adds the same memory estimates as release 1.1,
+1.5 mW a register file and 2.5 mW for the table SRAM (see Figures and
+estimates).

@@ -171,6 +171,13 @@ in absolute time. The settling bounds of the ring crossing under Node
 behaviour are given for a core clock of 680 ps, and the faster clock does not
 lengthen them.
 
+The bank clock gates level of release 1.3 (``render_engine_low_power``) has
+the ports, timing and behaviour of release 1.1. Inside it, each clock pin of
+the 16 banks passes only the edges at which that port reads or writes (Render
+engine specification, Bank clock gates). While its read clock is stopped, a
+bank holds the data of its last read at its outputs. The engine uses a bank's
+read data only in the cycle after a read, so this shows at no port.
+
 Edge stream
 -----------
 

@@ -8,7 +8,8 @@ block, ``render_engine``, on ASAP7, closed at 680 ps at the slow corner
 (SS, 0.63 V, 100 C). Twelve pixel lanes (``LANES`` = 12) evaluate a
 12-pixel row segment in every cycle and update the pixels of the segment
 that lie in the edge's band. Release 1.2 adds a 1.6 GHz grade of the same
-design at 625 ps (see 1.6 GHz grade).
+design at 625 ps (see 1.6 GHz grade). Release 1.3 adds a level at 680 ps whose
+banks are clocked only when they are accessed (see Bank clock gates).
 
 The ports and registers are listed in the interface description (Render
 engine interface). This document gives the function bit by bit, the
@@ -1194,3 +1195,278 @@ Power rises with the clock, by about 9% over the 204.6 mW of release 1.0, and
 the static drop from 2.32% to about 2.5%, under the 3% limit (estimates).
 Sign-off adds the memories' estimates scaled with the clock from 1.47 GHz,
 1.63 mW a regfile and 2.72 mW for the table SRAM.
+
+Bank clock gates
+----------------
+
+The bank clock gates level, ``render_engine_low_power``, is release 1.3. It
+has the function of release 1.1 at 680 ps and draws less power. It replaces
+release 1.1 in place, with the outline of 186.894 x 116.910 um and the pins,
+pin layers, places and pin order of release 1.1's final DEF. Function, latency
+(12 cycles), throughput and scan behaviour are those of release 1.1, and the
+other requirements of this document hold unchanged.
+
+Each of the 32 clock pins of the banks has a clock gate that passes only the
+edges at which that port is accessed. The table SRAM is not gated.
+
+Bank clock power
+~~~~~~~~~~~~~~~~
+
+Release 1.1 draws 204.6 mW at the typical corner for the sustained workload.
+The macros take 160.3 mW of it and the clock pins of the 16 regfiles alone
+126.5 mW. The regfile's Liberty charges 1.345 pJ at every rising and falling
+edge of ``rclk`` and of ``wclk`` with no condition on the enables. A regfile
+therefore draws about 7.9 mW at 1.47 GHz (2 pins x 2 edges x 1.345 pJ x
+1.47 GHz = 7.91 mW) whether it is accessed or not.
+
+The saving is estimated from the enable counts of the power window that
+sign-off prices, from ``load_start_ns`` to ``load_end_ns`` of the sustained
+workload (``+test=workload +seed=12``), counted in an RTL run of release 1.1
+(``make low_power_edges_rtl`` gives the same counts on this level's RTL). A
+segment reads and writes one word for each of its three lane groups, except
+in the last column of a row, where only the group of pixels 60 to 63 lies in
+the tile. A drain beat reads four banks and clears them a cycle later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - basis
+     - figure
+   * - cycles in the window
+     -
+     - 864
+   * - regfile reads, render and drain
+     - counted at ``ren_in``
+     - 5,580
+   * - regfile writes, render, drain clear and bank clear
+     - counted at ``wen_in``
+     - 5,576
+   * - regfile clock pins enabled a cycle, on average
+     - (5,580 + 5,576) / 864
+     - 12.91 of 32 (40%)
+   * - one regfile clock pin enabled in every cycle
+     - 2 edges x 1.345 pJ x 1.47 GHz
+     - 3.96 mW
+   * - regfile clock pins (126.5 mW in release 1.1)
+     - 12.91 x 3.96 mW
+     - 51.1 mW (estimate)
+   * - block
+     - 204.6 - 126.5 + 51.1 mW
+     - 129.2 mW (estimate)
+   * - saving
+     -
+     - 75.4 mW (estimate)
+
+A count that gives every segment three groups reads 13.1 pins a cycle and
+130 mW. The difference is the segments of the last column.
+
+These figures rest on the abstract regfile model and are estimates. With a
+real regfile each gated edge saves what the macro draws at an edge without an
+access, which its datasheet must give (Render engine integration notes, Bank
+clock gates). Sign-off still adds the memories' estimates of 1.5 mW a regfile
+and 2.5 mW for the table SRAM to the Liberty's power. The level's sign-off
+goal holds ``power_mw`` to at most 135.6 mW, the estimate plus 5%.
+
+The standard cells gain only the 32 gates and their 32 enable registers, so
+the idle power ratio, which counts standard cells alone, stays near the 3.2%
+of release 1.1. The table SRAM's clock pin draws about 4 mW, and the table is
+read in most cycles under load. It therefore stays ungated, on a separate tap
+of the tree behind the root gate.
+
+Gate cell
+~~~~~~~~~
+
+Each regfile clock pin is driven by a separate gate, the wrapper
+``bank_clock_gate`` with the fixed cell ``ICGx5_ASAP7_75t_L``. Its test enable
+is ``scan_en``. The block's ``clock_gate`` wrapper is not used here, because
+its ``ICGx1`` cell is too weak for the 25 fF pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - delay at SS (ps)
+     - slew at the pin at SS (ps)
+   * - ``ICGx1`` (``clock_gate``)
+     - 186
+     - 371, over the limit of 320
+   * - ``ICGx5`` (``bank_clock_gate``)
+     - about 52
+     - about 70
+
+The figures are taken from the library at the pin's 25 fF and a short wire.
+
+Enable registers
+~~~~~~~~~~~~~~~~
+
+A gate captures its enable earlier than the macro by the gate's delay, and its
+setup takes the place of the macro's. The worst macro enable pin of release
+1.1, bank 0's read enable from the drain, keeps +64.7 ps at SS. Driven from
+the same logic, a gate would leave that path about +11 ps with ``ICGx5`` and
+about -136 ps with ``ICGx1``. The enable of each gate therefore comes from a
+register beside its bank, so that the path to the gate is local.
+
+``tile_buffers`` holds two such registers for each bank, ``read_clock_enable``
+and ``write_clock_enable``. Each is loaded one cycle ahead with its port's
+enable for the next edge, computed from the next state of the terms that form
+that enable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - access
+     - port
+     - next state taken from
+   * - render read
+     - read
+     - stage 6 of the lanes, which stage 7 takes next
+   * - render write
+     - write
+     - stage 9 of the accumulator, which stage 10 takes next
+   * - drain read
+     - read
+     - the drain's next state, which depends on ``tile_tready`` through the
+       beat count
+   * - drain clear
+     - write
+     - the drain's next state
+   * - bank clear
+     - write
+     - the bank clear's next state
+
+After a reset each register equals its port's enable at every edge. The
+memory hold of release 1.1 (see Test, Memory hold) stays on the macro's
+``ren_in`` and ``wen_in`` pins. A gate may pass an edge that the hold makes
+idle, but it never stops an access. In shift the gates pass the clock through
+their test enable while the hold keeps the macro enables low, as in release
+1.1.
+
+A regfile whose clock stops keeps the data of its last read at its outputs,
+where the project's bank model returns unknown data after an edge without a
+read. The engine uses a bank's read data only in the cycle after a read, so
+neither behaviour reaches a port.
+
+The enable path is planned at SS as follows. The register is a leaf of the
+tree, and the gate's clock pin leads the leaves by the macro pin's lead of up
+to 58 ps plus the gate's delay of 52 ps (see Clock taps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ps
+   * - period
+     - 680
+   * - gate's clock ahead of the leaves, 58 + 52
+     - -110
+   * - enable register clock to output
+     - -75
+   * - wire to the gate
+     - -10
+   * - gate enable setup
+     - -50
+   * - setup uncertainty
+     - -20
+   * - 5% OCV on the clock branches below the root, 270 ps to the register
+       and 160 ps to the gate
+     - -22
+   * - slack
+     - 393
+
+At FF the gate's clock leads the leaves by 21 to 29 ps plus the gate's delay
+of about 25 ps. The enable changes after the register's clock to output of
+about 30 ps, so the path keeps about 50 ps of hold slack after the 8 ps hold
+uncertainty and about 15 ps of OCV. The library gives the gate a negative hold
+requirement, which adds to it.
+
+On the routed level the gate enables keep +156.2 ps of setup at SS (bank 15's
+write gate) and +108.4 ps of hold at FF, less than planned but with wide
+margins, and the 33 macro enables +64.6 ps and +37.5 ps, as in release 1.1
+(``make low_power_enable_slack``, run of release 1.3).
+
+The paths into the macro inputs keep the timing of release 1.1, since each
+clock pin keeps its lead.
+
+Clock taps
+~~~~~~~~~~
+
+A macro input needs 50 ps of hold at each corner (see Macro clock pins).
+In release 1.1 the macro clock pins are taken off the tree and fed from the
+level-2 buffer of the gated branch (about 140 ps) through a trunk and a sized
+last buffer. The regfile clock pins then lead the register leaves by 48 to
+58 ps at SS and by 21 to 29 ps at FF, and hold repair covers the rest at seven
+macro inputs. Taps one buffer level above the leaves (about 258 ps) gave only
+0 to 15 ps. The leads at SS are late arrivals, as the clock hook prints them.
+The clock report takes the midpoint of early and late arrival, which gave 62 to
+71 ps at SS in the run that chose the tree's settings, so a check compares its
+figure with the same measure in release 1.1.
+
+The block's clock hooks take every ``rclk`` and ``wclk`` pin off the tree and
+hang both pins of a macro on one buffer, which would leave the gates driving
+nothing. The level therefore has clock hooks of its own. They take the gates'
+``CLK`` pins off the tree and feed them from early chains, each gate in place
+of the last buffer. The gate is slower than that buffer, by about 60 ps against
+about 30 ps at SS with its pin and wire, and the chain that release 1.1 used
+(level-2 buffer, trunk and gate) left the pins only 29 to 43 ps ahead. A
+chain of a bank row therefore starts on the net that feeds the level-2 buffer,
+at that buffer's place (about 95 ps at SS), with a feed buffer sized to the
+row's mean and a ``BUFx16f`` trunk along the row. The table SRAM keeps its
+chain of release 1.1, a trunk and a sized last buffer from a level-3 buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - fed from
+     - lead at SS, late arrival, clock hook (ps)
+     - lead at SS and FF, midpoint, clock report (ps)
+   * - regfile clock pins, release 1.1
+     - level-2 buffer, trunk and last buffer
+     - 48 to 58
+     - 54.6 to 65.1 and 14.0 to 25.0
+   * - regfile clock pins, this level
+     - net ahead of the level-2 buffer, feed buffer, trunk and gate
+     - 49 to 65
+     - 57.3 to 70.9 and 19.2 to 32.5
+
+The figures of this level are those of the placed tree in the run of
+release 1.3 (runs, Bank clock gates). The level's clock report fails if a
+regfile clock pin leads the leaves by less than release 1.1's least lead by
+the same measure, 54 ps at SS and 14 ps at FF, since a smaller lead asks for
+hold buffers at the macro inputs, for which the channels have no room. A
+project check holds that each regfile clock pin is driven by a gate that
+drives no other pin.
+
+Gate placement
+~~~~~~~~~~~~~~
+
+The gates stand in the pair channels beside their macros' clock pins, four to
+a channel. A channel keeps 8.14 um of rows (see Macro placement), and an
+``ICGx5`` cell is 1.188 um wide, so the four gates of a channel fit in one
+row. The clock hook places them before the tree is built, in the row below
+the pins, the read gate next to its macro and the write gate beyond it, then
+legalises and locks them. Their enable registers follow them in the placer,
+since each drives its gate alone.
+
+Static drop
+~~~~~~~~~~~
+
+The saving lies in the bank rows, the densest part of the grid (see Power
+estimate). The static drop therefore falls below the 2.32% of release 1.1
+(estimate).
+
+Verification
+~~~~~~~~~~~~
+
+The locked bench runs unchanged on the level, and release 1.1's extra bench
+(``memory_hold_tb``) runs on the level's RTL. The scan shift simulation with
+the memory check runs on the level's netlist, which is proved equal to the
+level's RTL copy. The block's checks all apply to the level.
+
+A gate that passes too many edges only wastes power, which no bench sees at
+the ports. A gate-level run of the sustained workload therefore counts the
+edges at each regfile clock pin against the accesses of that port. Every
+access must have its edge, and an edge without an access is allowed only
+while the memory hold is active. The count must fail on a copy with one gate
+held open.
