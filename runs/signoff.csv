@@ -56,3 +56,22 @@ render_engine_fast,setup_slack_ns,0.007556
 render_engine_fast,synth_cells,48134
 render_engine_fast,timed_endpoints,40837
 render_engine_fast,wire_length_um,445006
+render_engine_low_power,bench_cycles,41678
+render_engine_low_power,bench_idle_end_ns,28341.4
+render_engine_low_power,bench_idle_start_ns,26140.9
+render_engine_low_power,bench_load_end_ns,25380
+render_engine_low_power,bench_load_start_ns,24792.5
+render_engine_low_power,bench_pixels_per_cycle,12
+render_engine_low_power,cell_area_um2,8553.68
+render_engine_low_power,core_area_um2,20556
+render_engine_low_power,die_area_um2,21849.8
+render_engine_low_power,excepted_endpoints,868
+render_engine_low_power,exceptions,8
+render_engine_low_power,hold_slack_ns,0.010096
+render_engine_low_power,max_delays_ns,0.68
+render_engine_low_power,period_ns,0.68
+render_engine_low_power,power_mw,128.645
+render_engine_low_power,setup_slack_ns,0.013502
+render_engine_low_power,synth_cells,47860
+render_engine_low_power,timed_endpoints,41009
+render_engine_low_power,wire_length_um,447324
