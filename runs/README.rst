@@ -397,3 +397,48 @@ on global routes in parentheses. Each row names its record.
      - 0
      - 14,701
      - release_1_2.rst
+   * - bank clock gates, gates from the level-2 buffer
+     - clock tree
+     - +10.7
+     - 0
+     - +10.0
+     - n/a
+     - n/a
+     - 14,266 (placed)
+     - bank_clock_gates.rst
+   * - bank clock gates, gates from the net ahead of the level-2 buffer
+     - final
+     - +12.3
+     - 0
+     - +10.3 at FF, +24.2 at SS
+     - 36 congested gcell edges, all with free tracks
+     - 0
+     - 14,573
+     - bank_clock_gates.rst
+   * - bank clock gates, whole sign-off, first
+     - sign-off, FAIL on record alone
+     - +13.5
+     - 0
+     - +10.1 at FF
+     - n/a
+     - 0
+     - 14,573
+     - bank_clock_gates.rst
+   * - release 1.3, make signoff from a clean checkout
+     - sign-off, PASS on all four levels, every own check passing
+     - +13.5
+     - 0
+     - +10.1 at FF, +24.1 at SS
+     - n/a
+     - 0
+     - 14,573
+     - release_1_3.rst
+   * - release 1.3, release bars
+     - sign-off, PASS
+     - +13.5
+     - 0
+     - +10.1 at FF, +24.1 at SS
+     - n/a
+     - 0
+     - 14,573
+     - release_1_3.rst

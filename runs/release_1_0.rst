@@ -88,6 +88,33 @@ Release bars
 with the same figures, the record check passing on all 21 recorded figures
 and both goals met. ``signoff/pending`` was empty, so nothing was left open.
 
+Closed at release
+-----------------
+
+The release closed the record bands and lane masks (design finding N1,
+review findings A1 to A5), the sustained throughput of 12.0 band pixels a
+cycle against the 11.7 required, and the whole block inside the frozen
+outline. The RTL was frozen at commit ``a0310f3`` with that outline. The
+bands and masks changed it after the freeze (``74d350e``), and the block was
+closed again in the same outline. The RTL of the release is locked from here
+on.
+
+The 79 broadcast register copies are proved in two parts, because the direct
+proof of the netlist with its copies ended without an answer. The netlist
+with each copy merged into its register is proved equal to the RTL, and
+``scripts/clone_proof.py`` proves with Yosys and ABC that every copy holds its
+register's value once both have been clocked.
+
+The register files' Liberty gives each of them 8.1 mW where the
+specification estimates 1.5 mW. The power and drop figures above rest on the
+larger value and, like every figure that involves the memories' abstract
+models, are estimates.
+
+Later releases keep this database. ``make`` on a later checkout still builds
+it in ``build/flow``, ``make final`` and ``make views`` reach it alone,
+``signoff/render_engine.toml`` judges it, and the ECO of release 1.1 starts
+from it.
+
 Not covered
 -----------
 
@@ -105,4 +132,7 @@ netlist, with its register copies merged, is proved equal to the RTL in full
 by the equivalence tool (2,787 points, ``make ci_checks``).
 
 The two mutant survivors of the bench remain (runs, record bands and lane
-masks, Mutants), and power and IR drop rest on the memories' abstract models.
+masks, Mutants), the root clock gate's test enable inverted and bank 8 read
+in every cycle. Both only waste power, and no test of the bench can reach
+them, since the bench may not look inside the design. Power and IR drop rest
+on the memories' abstract models.

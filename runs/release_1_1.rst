@@ -26,7 +26,11 @@ layers and adjustment from the flow's settings script (``FASTROUTE_TCL``)
 instead of a copy of their values. Run again, it gave the same route
 database, final DEF, netlist, SPEF and change list, and a GDS that differs
 from the release build's only in its dates. The make recipes that the block
-and the ECO now share expand to the same commands as before.
+and the ECO now share expand to the same commands as before. Other later
+commits took an unused name out of the ECO's make include, let two timing
+reports share their session setup and drew both pictures from one base view.
+Built again after those, the ECO gave the same final DEF and the same enable
+pin slack as the release build, and the pictures were unchanged.
 
 Own checks
 ----------
@@ -85,10 +89,85 @@ Its survivors are the two of release 1.0 and mutant 22, the table's hold
 stuck off, which needs ``scan_en`` high and so only the extra bench reaches.
 ``signoff/pending`` was empty, so nothing was left open.
 
+Closed and open at release
+--------------------------
+
+The release holds the macros during scan shift and core reset (review
+findings E1 to E3), so a scan test that follows the rules of the interface
+leaves the table SRAM as it was. The RTL change is ``eco/memory_hold.patch``
+and the layout change ``eco/memory_hold.tcl`` on the routed database of
+release 1.0, and the interface and integration notes give the rules of the
+scan test program (runs, Memory hold ECO). The ECO's own targets were met:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - specification
+     - measured
+     - check
+   * - start cells moved, resized or removed
+     - none
+     - 0, 0, 0, and ports, pins, pin order, outline and clock tree unchanged
+     - sign-off frozen, goals
+   * - cells added
+     - at most 45 (33 enable gates, the hold gate and 11 buffers)
+     - 45, with 66 fill cells removed under them and 98 added, 85 nets
+       rerouted
+     - sign-off frozen, goals
+   * - slack of the 33 enable pins and of the reset path through the hold
+     - not negative
+     - worst +64.7 ps setup at SS and +40.8 ps hold at FF (+51.3 and +30.9
+       in release 1.0), reset path +105.0 ps and +64.8 ps
+     - ``make eco_enable_slack``
+   * - macros held during scan shift and core reset
+     - no enable high, table unchanged
+     - 0 enables and 0 of 256 table words changed, where release 1.0 fails
+       with 276 table enables, 7,738 bank writes and all 256 words changed
+     - ``make eco_scan_shift``
+
+Two of the router's own commands moved into hooks in ``tools/`` (named in its
+README), and release 1.0's final DEF, netlist and SPEF are unchanged by the
+move (same sha256). The README's picture now shows the placement, so the
+macros, rows and channels can be told apart.
+
+Coverage reaches 100% of the RTL's lines and 99.8% of its branches on both
+blocks. The sign-off bench catches 28 of the 30 drawn mutants of the ECO's
+RTL (93.3%, 95% in control logic), and with the extra bench, which raises
+``scan_en``, 29 of 30. The routed netlist of each block, with its 79 copies
+merged, is proved equal to its RTL (2,787 points), and the copy proof holds
+on both (runs, Release 1.0 run, Closed at release). Sign-off's own
+``rtl`` check proves all but 296 of its 29,545 compare points and rests those
+on 64 random runs of 20,000 cycles, as its note says. Power and drop rest on
+the register files' Liberty value, as in release 1.0.
+
+These items were left open, none of them a sign-off item:
+
+- Two changes of the hold would survive any bench if drawn (runs, Memory
+  hold ECO). They are the hold taken off a bank's read enable alone, whose
+  reads the held writes discard, and the reset term dropped, which changes
+  only accesses at the first edge of a core reset. The gate-level scan shift
+  check shows the second.
+- The scan shift check compares the table SRAM alone, since the bank clear
+  zeroes the banks after every core reset, and samples the enables at the
+  bench's clock edge.
+- Sign-off leaves ``scan_en`` untimed at the 33 gates, the scan flops and the
+  clock gates, since both modes hold it constant. ``make eco_scan_enable``,
+  added with release 1.2, times it on the same final DEF in shift mode at SS
+  with the case analysis taken off for that report alone. Its latest arrival
+  is 6,822 ps at a scan flop and 5,729 ps at a memory enable, of which
+  5,000 ps is the port budget, and the worst slack against the 10 ns shift
+  period is +3,350.5 ps (+3,392.8 ps in release 1.0, ``make scan_enable``).
+- The 66 fill cells removed under the new cells are not listed under
+  ``[frozen] except``. Sign-off's frozen check counts no fill cell, and failed
+  on the list as names that match no change. They are listed in
+  ``build/eco/route/changes.txt`` and counted in the ECO's run record (runs,
+  Memory hold ECO).
+
 Not covered
 -----------
 
 The release bars count the design's own bench alone, so the ECO's extra
-bench, which raises ``scan_en``, adds nothing there. Two changes of the hold
-would survive any bench if drawn (runs, Memory hold ECO). Power and IR drop rest on the memories'
-abstract models, and the DRC deck runs on 46 of the die's 228 windows.
+bench, which raises ``scan_en``, adds nothing there. Power and IR drop rest
+on the memories' abstract models, and the DRC deck runs on 46 of the die's
+228 windows.

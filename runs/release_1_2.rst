@@ -82,14 +82,62 @@ enable inverted, the table's hold stuck off, which needs ``scan_en`` high and
 so only the extra bench reaches, and bank 8 read in every cycle.
 ``signoff/pending`` was empty, so nothing was left open.
 
+Closed and open at release
+--------------------------
+
+Release 1.2 is the 1.6 GHz grade ``render_engine_fast``, the function of
+release 1.1 implemented anew at 625 ps, from synthesis to GDS, in
+``build/fast``. Its RTL copy is the released RTL with the memory hold patch.
+No speed patch was needed, so the pipeline keeps its 12 stages. The die, the
+rows and the 529 signal pins with their shapes, layers and order are read
+from release 1.1's final DEF, and sign-off holds ports, pins, pin order and
+outline against it. Its description is ``fast/design.json``, its constraints
+``constraints/func_fast.sdc`` and ``constraints/shift_fast.sdc``, and its
+configuration ``signoff/render_engine_fast.toml`` (runs, 1.6 GHz grade).
+
+.. image:: ../doc/layout_fast.png
+   :alt: placed 1.6 GHz grade: the table SRAM in teal at the west, two rows of eight register files in olive along the north and south edges of the east half, standard cells in grey, pins on the west, east and south edges
+
+The picture shows the placed grade, and ``doc/layout_fast_routed.png`` its
+signal wiring. ``make fast_picture`` draws both.
+
+Closed in the release:
+
+- The grade closes at 625 ps with SIGNOFF PASS by implementation alone, with
+  synthesis at 625 ps, SLVT where repair put it (25.1%), the broadcast copies
+  planned again from placed timing (81 copies of 30 registers), and repair
+  at both corners (review findings F1 to F5).
+- Releases 1.0 and 1.1 keep 680 ps, rebuild to the final DEFs above and stay
+  signed off.
+- The latency bound of 15 cycles rests on the project's latency check, since
+  the RTL assertion cannot fail. The check fails on the copy with four stages
+  added (``make latency_bad``).
+- The arrival of ``scan_en`` at the scan flops, the clock gates and the
+  memory enables is reported on every level (``make scan_enable``).
+
+Left open, none of them a sign-off item:
+
+- With the extra bench the benches catch 29 of the grade's 30 drawn mutants
+  (96.7%). The survivor is bank 8 read in every cycle, which only wastes
+  power, as in the earlier releases.
+- The latency check reads the accumulator's write port, not the macros'
+  write enables, so the hold gate between them is outside it. It runs on the
+  sustained workload and the overlap case, whose edges share bank words one
+  to three segments apart. The bench's back-to-back case has no such pair.
+- The ``scan_en`` report launches ``scan_en`` on ``ring_clk`` as well, at
+  half that period, and cuts the two crossings through its net, for that
+  report alone. The constraints reference it to ``clk`` only, which would put
+  its ring-domain endpoints under the one-period crossing bound.
+- Hold at FF keeps 9.1 ps. Flat timing at the chip level can read hold
+  inside a block a few ps worse than the block alone, so the chip should
+  time the grade flat.
+
 Not covered
 -----------
 
-The release bars count the design's own bench alone. Its one surviving
-mutant, bank 8 read in every cycle, only wastes power. The latency check reads
-the accumulator's write port, not the macros' write enables. Power and IR drop
-rest on the memories' abstract models with their estimates scaled with the
-clock, and the DRC deck runs on 46 of the die's 228 windows.
+The release bars count the design's own bench alone. Power and IR drop rest
+on the memories' abstract models with their estimates scaled with the clock,
+and the DRC deck runs on 46 of the die's 228 windows.
 
 CI
 --
@@ -100,3 +148,10 @@ threads. It rebuilt the three levels to the final DEFs above.
 After the idle power check became one recipe for every level (``f5714ad``),
 the same run on a clean clone ended with exit status 0 in 33 minutes 19
 seconds, with the same three final DEFs.
+
+The commits after ``33aba5e`` change the README and the run records, let the
+block's clone check and idle power check take the level's description and
+constraints so that the grade runs them through the block's recipes, drop an
+unused make variable, and add the ``scan_en`` report's bad case to CI. They
+change no result. The idle power check gives 3.23% and 3.39% again and still
+catches the open gate.
