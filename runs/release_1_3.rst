@@ -138,9 +138,9 @@ Closed: the bank clock gates (review findings H1 to H4), with the level a
 drop-in for release 1.1 at 128.65 mW against 204.6 mW. The README holds one
 targets table for releases 1.1 to 1.3. CI runs the function groups once for
 each distinct RTL copy and the grade and the level side by side, and took
-24 minutes 23 seconds on a clean clone of ``60cf31d`` with an empty home
-folder, and 23 minutes 27 seconds on ``67c52a0``, which adds this record and
-the README's column, both with exit status 0. The grade's
+24 minutes 1 second on a clean clone of ``623c1c5``, which adds this record
+and the README's column, with an empty home folder and exit status 0, and
+built the four final DEFs with the sha256 above. The grade's
 hooks that read release 1.1's DEF now stop on any statement they can't read
 (``make release_def_bad``), because the router offers no second database to
 read it into.
