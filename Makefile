@@ -40,7 +40,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOOR_FILES := $(FLOW_CONFIG) flow/write_def.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/check_grid.tcl \
 	flow/taps.tcl flow/pdn.tcl $(LEVEL_FILES)
 PLACE_FILES := $(FLOW_CONFIG) flow/write_def.tcl flow/clone_broadcast.tcl flow/scan_stitch.tcl flow/place_timing.tcl $(LEVEL_FILES)
-CTS_FILES   := $(FLOW_CONFIG) flow/write_def.tcl flow/clock_prepare.tcl flow/clock_finish.tcl $(CONSTRAINTS) $(LEVEL_CTS_FILES)
+CTS_FILES   := $(FLOW_CONFIG) flow/write_def.tcl flow/clock_tree.tcl flow/clock_prepare.tcl flow/clock_finish.tcl $(CONSTRAINTS) $(LEVEL_CTS_FILES)
 GRT_FILES   := $(FLOW_CONFIG) flow/write_def.tcl tools/route_prepare.tcl
 ROUTE_FILES := $(FLOW_CONFIG) flow/write_def.tcl tools/route_finish.tcl
 FINAL_FILES := $(FLOW_CONFIG) flow/write_def.tcl flow/final_prepare.tcl flow/final_timing.tcl $(CONSTRAINTS)

@@ -1,58 +1,10 @@
+source [file join [file dirname [info script]] .. flow clock_tree.tcl]
 set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 
-proc late_arrival {pin} {
-    set time [get_property [get_pins $pin] arrival_max_rise]
-    if {$time eq ""} {
-        error "clock finish: no clock arrival at $pin"
-    }
-    return $time
-}
-
-proc instance_center {inst} {
-    set box [$inst getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-# register leaves of clk at the slow corner, the macros being off the tree
-set total 0.0
-set count 0
-foreach pin [all_registers -clock_pins -rise_clock clk -edge_triggered] {
-    set total [expr {$total + [late_arrival [get_full_name $pin]]}]
-    incr count
-}
-set leaf_mean [expr {$total / $count}]
-
-# nets of the gated branch at its buffers, from the root gate down to the nets that drive registers
-set gated [[[$block findInst u_root_gate.u_icg] findITerm GCLK] getNet]
-set taps {}
-set queue [list $gated]
-while {[llength $queue]} {
-    set queue [lassign $queue net]
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        if {![string match clkbuf* [$inst getName]]} {
-            continue
-        }
-        set output [[$inst findITerm Y] getNet]
-        set leaf 0
-        foreach load [$output getITerms] {
-            if {[[$load getInst] getName] ne [$inst getName] && ![string match clkbuf* [[$load getInst] getName]]} {
-                set leaf 1
-            }
-        }
-        if {!$leaf} {
-            lappend queue $output
-            lappend taps [list $output [late_arrival [$inst getName]/Y] {*}[instance_center $inst]]
-            lappend taps [list $net [late_arrival [$inst getName]/A] {*}[instance_center $inst]]
-        }
-    }
-}
+set leaf_mean [register_leaf_mean]
+set taps [gated_taps 1]
 puts [format "clock finish: register leaves at %.1f ps, %d taps on the gated branch" $leaf_mean [llength $taps]]
 
 # The table SRAM's clock pin hangs on a chain of two buffers of its own, a trunk and a last buffer
@@ -63,27 +15,13 @@ puts [format "clock finish: register leaves at %.1f ps, %d taps on the gated bra
 # to their group's mean, and the table's last buffer so that its pin leads the register leaves by the
 # advance at the slow corner. The gates' delay is included.
 set advance 60.0
-set ::target [expr {$leaf_mean - $advance}]
+set target [expr {$leaf_mean - $advance}]
 set chain_sizes {BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f BUFx24}
 
 # Measured delays of each chain at the slow corner, wire from the tap included: a feed buffer, a trunk
 # along a bank row and a gate, and a trunk beside the table with its last buffer.
 set row_delay   175.0
 set macro_delay 80.0
-
-proc new_buffer {name size input x y} {
-    set block [ord::get_db_block]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster ${size}_ASAP7_75t_L] $name]
-    set output [odb::dbNet_create $block ${name}_out]
-    $output setSigType CLOCK
-    [$buffer findITerm A] connect $input
-    [$buffer findITerm Y] connect $output
-    [$buffer findITerm VDD] connect [$block findNet VDD]
-    [$buffer findITerm VSS] connect [$block findNet VSS]
-    set dbu [$block getDbUnitsPerMicron]
-    place_inst -name $name -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-    return $buffer
-}
 
 # sinks of each group: the table's clock pin, and the clock pins of the bank gates of each row
 set groups {}
@@ -114,18 +52,7 @@ dict for {group sinks} $groups {
 
     # tap that leaves room for the chain, the nearer the better
     set delay [expr {$bank_row ? $row_delay : $macro_delay}]
-    set best {}
-    set best_cost 1e12
-    foreach tap $taps {
-        lassign $tap tap_net time tap_x tap_y
-        set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
-        set cost [expr {abs($::target - $delay - $time) + 0.05 * $distance}]
-        if {$cost < $best_cost} {
-            set best_cost $cost
-            set best $tap
-        }
-    }
-    lassign $best tap_net time tap_x tap_y
+    lassign [best_tap $taps $target $delay $x $y] tap_net time tap_x tap_y
     if {$bank_row} {
         set feed [new_buffer macro_clock_${group}_feed BUFx8 $tap_net $tap_x $tap_y]
         set trunk [new_buffer macro_clock_$group BUFx16f [[$feed findITerm Y] getNet] $x $y]
@@ -153,47 +80,15 @@ detailed_placement
 estimate_parasitics -placement
 
 # the sized stage of each group to the group's mean, then the table's last buffer to the target
-proc chain_error {chains} {
-    set total 0.0
-    foreach chain $chains {
-        lassign $chain inst_name pin_name
-        set total [expr {$total + [late_arrival $inst_name/$pin_name] - $::target}]
-    }
-    expr {abs($total / [llength $chains])}
-}
 foreach stage [lsort -unique [lmap chain $chains { lindex $chain 5 }]] {
     set members [lsearch -all -inline -index 5 $chains $stage]
-    set best_size ""
-    set best_error 1e9
-    foreach size $chain_sizes {
-        $stage swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
-        estimate_parasitics -placement
-        set error [chain_error $members]
-        if {$error < $best_error} {
-            set best_error $error
-            set best_size $size
-        }
-    }
-    $stage swapMaster [[ord::get_db] findMaster ${best_size}_ASAP7_75t_L]
+    size_to_target $stage [lmap chain $members { join [lrange $chain 0 1] / }] $target $chain_sizes
 }
-
 foreach chain $chains {
     lassign $chain inst_name pin_name last tap_name tap_time sized trunk sized_last
-    if {!$sized_last} {
-        continue
+    if {$sized_last} {
+        size_to_target $last [list $inst_name/$pin_name] $target $chain_sizes
     }
-    set best_size ""
-    set best_error 1e9
-    foreach size $chain_sizes {
-        $last swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
-        estimate_parasitics -placement
-        set error [expr {abs([late_arrival $inst_name/$pin_name] - $::target)}]
-        if {$error < $best_error} {
-            set best_error $error
-            set best_size $size
-        }
-    }
-    $last swapMaster [[ord::get_db] findMaster ${best_size}_ASAP7_75t_L]
 }
 detailed_placement
 estimate_parasitics -placement
@@ -218,12 +113,4 @@ foreach chain $chains {
 }
 
 # timing on the built tree
-set ::clock_tree_built 1
-source $::env(CTS_SDC_FILE)
-estimate_parasitics -placement
-repair_timing_helper
-detailed_placement
-estimate_parasitics -placement
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
+repair_built_tree

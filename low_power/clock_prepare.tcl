@@ -1,3 +1,4 @@
+source [file join [file dirname [info script]] .. flow clock_tree.tcl]
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
@@ -5,19 +6,8 @@ set dbu   [$block getDbUnitsPerMicron]
 set_wire_rc -clock -layer M5
 
 # root clock gate and its enable flop beside the clk pin
-set pin [[$block findBTerm clk] getBBox]
-set row_height 0.27
-set gate [$block findInst u_root_gate.u_icg]
-set enable [$block findInst {enable_q$_DFF_P_}]
-if {$gate eq "NULL" || $enable eq "NULL"} {
-    error "clock prepare: root clock gate or enable flop not found"
-}
-set gate_x [expr {double([$pin xMin]) / $dbu}]
-set gate_y [expr {double([[$block getCoreArea] yMin]) / $dbu + 2 * $row_height}]
-set gate_width [expr {double([[$gate getMaster] getWidth]) / $dbu}]
-place_inst -name [$gate getName] -location [list $gate_x $gate_y]
-place_inst -name [$enable getName] -location [list [expr {$gate_x + $gate_width + 0.5}] $gate_y]
-set root_cells [list $gate $enable]
+set root_cells [place_root_gate]
+set row_height [row_height]
 
 # The table SRAM's clock pin comes off the tree, which would otherwise balance it with the registers.
 # Each regfile clock pin keeps its own gate, and the gate's clock pin comes off the tree instead. The
