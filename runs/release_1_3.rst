@@ -160,6 +160,17 @@ Open, none of them a sign-off item:
   question to the memory's datasheet (Render engine integration notes, Bank
   clock gates), and sign-off's DRC deck samples 46 of 228 windows.
 
+Later changes
+-------------
+
+After the release, the clock tree hooks of the block and of this level
+share their procedures in ``flow/clock_tree.tcl`` (commit ``182a4b4``)
+instead of the level repeating about 90 lines of the block's, the open item
+above. The working build, rebuilt from the tree stage on, gave tree-stage
+DEFs of release 1.0, the grade and this level byte for byte equal to those
+of the release run, and the four final DEFs kept the sha256 above; the clock
+reports and the gate check passed with the same figures.
+
 To rebuild release 1.3, check out ``60cf31d``, make ``build/`` an empty
 folder, and run ``make signoff``. ``make low_power`` builds the level alone,
 and ``make low_power_views`` its hand-off views in ``build/low_power/views``.
