@@ -405,3 +405,6 @@ include fast/fast.mk
 
 # the bank clock gates of release 1.3
 include low_power/low_power.mk
+
+# the spare cells of release 1.4
+include spare/spare.mk

@@ -1,0 +1,43 @@
+# database of the spare level from the spliced DEF: fill again, then hold the spares
+foreach lef $::env(LEFS) {
+    read_lef $lef
+}
+read_def $::env(SPLICED_DEF)
+set block [ord::get_db_block]
+
+# fill the sites that the spares left over
+filler_placement -prefix SPARE_FILLER_ $::env(FILL_CELLS)
+set vdd [$block findNet VDD]
+set vss [$block findNet VSS]
+set refill 0
+foreach inst [$block getInsts] {
+    if {[string match SPARE_FILLER_* [$inst getName]]} {
+        [$inst findITerm VDD] connect $vdd
+        [$inst findITerm VSS] connect $vss
+        incr refill
+    }
+}
+
+# Spares are held only now, since a dont_touch instance can't be connected or disconnected.
+set spares 0
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_[^_]+_[^_]+_\d+$} [$inst getName]]} {
+        $inst setDoNotTouch 1
+        incr spares
+    }
+}
+foreach net [$block getNets] {
+    if {[string match spare_*_tie [$net getName]]} {
+        $net setDoNotTouch 1
+    }
+}
+if {$spares == 0} {
+    error "spare final: no spare cells in $::env(SPLICED_DEF)"
+}
+
+set report [open $::env(REPORT) a]
+puts $report "fill added: $refill"
+puts $report "spares held: $spares"
+close $report
+puts "spare final: $refill fill cells added, $spares spares held"
+write_db $::env(OUT_DB)
