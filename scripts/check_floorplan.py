@@ -19,6 +19,9 @@ CHANNEL = 10.3
 CHANNEL_TOLERANCE = 0.5
 TOP_SIGNAL_LAYER = 7
 CHAINS = 16
+TIE_LOW = "TIELO"
+TIE_MARK_PINS = ("CLK", "SE", "SI")
+OUTPUT_PINS = ("Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L")
 TABLE = "fakeram_256x128"
 BANK = "fakeregfile_128x64"
 SIDES = [
@@ -125,7 +128,9 @@ def check(arguments):
     aspect = (die[2] - die[0]) / (die[3] - die[1])
     if abs(aspect - ASPECT) > ASPECT_TOLERANCE * ASPECT:
         misses.append("die aspect %.3f, not %.1f" % (aspect, ASPECT))
-    placed = sum(sizes[c[0]][0] * sizes[c[0]][1] for c in components.values() if c[0] in sizes)
+    # fill and decap cells of a final DEF are left out, as on a placed one
+    placed = sum(sizes[c[0]][0] * sizes[c[0]][1] for c in components.values()
+                 if c[0] in sizes and not c[0].startswith(("FILLER", "DECAP")))
     print("die %.2f x %.2f um, core %.2f x %.2f um, starting utilization %.1f%%, placed %.1f%%"
           % (die[2] - die[0], die[3] - die[1], core[2] - core[0], core[3] - core[1], 100 * start, 100 * placed / core_area))
 
@@ -208,6 +213,17 @@ def check_chains(components, nets):
             frontier = following
         return None
 
+    # a flop on no chain is let off only by the spare mark, whatever its name: CLK, SE and SI on one net whose one
+    # driver is the L pin of a TIELO cell, the tie cell of its spare group
+    def tie_marked(name):
+        tied = {load_of.get((name, pin)) for pin in TIE_MARK_PINS}
+        if len(tied) != 1 or None in tied:
+            return False
+        drivers = [(inst, pin) for inst, pin in nets[tied.pop()]
+                   if inst == "PIN" or (inst in components and pin in OUTPUT_PINS)]
+        return (len(drivers) == 1 and drivers[0][1] == "L"
+                and components.get(drivers[0][0], ("",))[0].startswith(TIE_LOW))
+
     scan_flops = {name for name, entry in components.items() if entry[0].startswith("SDFH")}
     stitched = set()
     for chain in range(CHAINS):
@@ -232,9 +248,12 @@ def check_chains(components, nets):
             net = load_of.get((name, "QN"))
         if not length:
             misses.append("chain %d is empty" % chain)
-    if scan_flops - stitched:
-        misses.append("%d scan flops are on no chain" % len(scan_flops - stitched))
+    spares = {name for name in scan_flops - stitched if tie_marked(name)}
+    if scan_flops - stitched - spares:
+        misses.append("%d scan flops are on no chain" % len(scan_flops - stitched - spares))
     print("scan: %d flops on %d chains" % (len(stitched), CHAINS))
+    if spares:
+        print("scan: %d spare flops skipped by the tie mark" % len(spares))
     return misses
 
 

@@ -8,6 +8,9 @@ code is 1 if a chain breaks, branches, loops, ends on the wrong output or mixes 
 is on no chain. A broken chain still gets a length in FILE, counted from both of its ends, so that the
 testbench shows how it fails. A chain whose last flop takes data from the other clock is noted, since
 it may be the first stage of a synchronizer.
+
+A scan flop on no chain passes only by the spare mark, whatever its name: its CLK, SE and SI pins are
+on one net whose one driver is pin L of a TIELO cell, its spare group's tie net.
 """
 
 import argparse
@@ -20,6 +23,8 @@ FLOPS = ("SDFH", "DFF", "ASYNC_DFF")
 BUFFERS = ("BUF", "HB")
 INVERTERS = ("INV", "CKINV")
 CLOCK_GATE = "ICG"
+TIE_LOW = "TIELO"
+TIE_MARK_PINS = ("CLK", "SE", "SI")
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
 
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.S | re.M)
@@ -44,6 +49,7 @@ class Netlist:
         self.spans = {}
         self.loads = {}
         self.drivers = {}
+        self.all_drivers = {}
         for match in INSTANCE.finditer(text):
             master, name, body = match.groups()
             if master in ("module", "input", "output", "wire"):
@@ -54,6 +60,7 @@ class Netlist:
             for pin, net in pins.items():
                 if pin in OUTPUT_PINS:
                     self.drivers[net] = (name, pin)
+                    self.all_drivers.setdefault(net, []).append((name, pin))
                 else:
                     self.loads.setdefault(net, []).append((name, pin))
 
@@ -106,6 +113,17 @@ class Netlist:
             else:
                 return None
         return None
+
+    # whether a scan flop bears the spare mark: CLK, SE and SI on one net whose one driver is a TIELO cell's L
+    def tie_marked(self, name):
+        nets = {self.pin(name, pin) for pin in TIE_MARK_PINS}
+        if len(nets) != 1 or None in nets:
+            return False
+        net = nets.pop()
+        if net in self.inputs:
+            return False
+        drivers = self.all_drivers.get(net, [])
+        return len(drivers) == 1 and drivers[0][1] == "L" and self.master(drivers[0][0]).startswith(TIE_LOW)
 
     # the clock port of a flop, through the clock tree and its gates
     def clock(self, name):
@@ -217,10 +235,12 @@ def check(netlist, chains):
     stitched = [name for chain in chains for name in chain.flops + chain.tail]
     if len(stitched) != len(set(stitched)):
         problems.append(f"{len(stitched) - len(set(stitched))} scan flops are on two chains")
-    missing = scan_flops - set(stitched)
+    unstitched = scan_flops - set(stitched)
+    spares = {name for name in unstitched if netlist.tie_marked(name)}
+    missing = unstitched - spares
     if missing:
         problems.append(f"{len(missing)} scan flops are on no chain, such as {sorted(missing)[0]}")
-    return problems, notes, len(scan_flops)
+    return problems, notes, len(scan_flops), len(spares)
 
 
 def main():
@@ -231,13 +251,15 @@ def main():
 
     netlist = Netlist(arguments.netlist)
     chains = [trace(netlist, index) for index in range(CHAINS)]
-    problems, notes, scan_flops = check(netlist, chains)
+    problems, notes, scan_flops, spares = check(netlist, chains)
 
     print("chain  clock     length  parity  last flop")
     for chain in chains:
         last = (chain.flops + chain.tail or ["-"])[-1]
         print(f"{chain.index:5}  {chain.clock:8}  {chain.length:6}  {chain.parity:6}  {last}")
     print(f"scan flops: {scan_flops} in the netlist, {sum(chain.length for chain in chains)} on chains")
+    if spares:
+        print(f"scan: {spares} spare flops skipped by the tie mark")
     if arguments.plusargs:
         with open(arguments.plusargs, "w") as plusargs:
             for chain in chains:
