@@ -376,6 +376,20 @@ foreach entry $removed {
 puts $report "tie nets: [llength $tie_nets]"
 close $report
 
+# dont_touch of release 1.3, which its DEF does not carry
+set held [open $::env(HELD) w]
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch] && [lsearch -exact $added $inst] < 0} {
+        puts $held "instance [$inst getName]"
+    }
+}
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+        puts $held "net [$net getName]"
+    }
+}
+close $held
+
 # the channel blockages are soft with a density limit, which DEF readers refuse
 foreach blockage [$block getBlockages] {
     odb::dbBlockage_destroy $blockage

@@ -18,6 +18,24 @@ foreach inst [$block getInsts] {
     }
 }
 
+# dont_touch of release 1.3, lost with its DEF
+set file [open $::env(HELD)]
+set restored 0
+while {[gets $file line] >= 0} {
+    lassign $line kind name
+    if {$kind eq "instance"} {
+        set object [$block findInst $name]
+    } else {
+        set object [$block findNet $name]
+    }
+    if {$object eq "NULL"} {
+        error "spare final: no $kind $name"
+    }
+    $object setDoNotTouch 1
+    incr restored
+}
+close $file
+
 # Spares are held only now, since a dont_touch instance can't be connected or disconnected.
 set spares 0
 foreach inst [$block getInsts] {
@@ -38,6 +56,7 @@ if {$spares == 0} {
 set report [open $::env(REPORT) a]
 puts $report "fill added: $refill"
 puts $report "spares held: $spares"
+puts $report "release dont_touch restored: $restored"
 close $report
 puts "spare final: $refill fill cells added, $spares spares held"
 write_db $::env(OUT_DB)
