@@ -6,10 +6,11 @@ LOW_POWER_BUILD     := $(LOW_POWER)/flow
 LOW_POWER_FINAL     := $(LOW_POWER_BUILD)/final
 LOW_POWER_FINAL_DEF := $(LOW_POWER_FINAL)/$(DESIGN).def
 LOW_POWER_VIEWS     := $(LOW_POWER)/views
+LOW_POWER_LEAD_MIN  := slow 54 fast 14
 LOW_POWER_MAKE      := $(MAKE) --no-print-directory BUILD=$(LOW_POWER_BUILD) DESIGN_JSON=$(LOW_POWER_DESIGN) \
 	FLOW_CONFIG=low_power/config.mk VIEWS=$(LOW_POWER_VIEWS) LEVEL_NAME=$(DESIGN)_low_power SCAN_MEMORY=held \
 	LEVEL_FILES="fast/floorplan.tcl fast/pins.tcl $(ECO_FINAL_DEF)" \
-	LEVEL_CTS_FILES="low_power/clock_prepare.tcl low_power/clock_finish.tcl" MACRO_LEAD_MIN="slow 54 fast 14"
+	LEVEL_CTS_FILES="low_power/clock_prepare.tcl low_power/clock_finish.tcl" MACRO_LEAD_MIN="$(LOW_POWER_LEAD_MIN)"
 
 .PHONY: low_power low_power_sources
 low_power: low_power_final

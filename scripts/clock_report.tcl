@@ -11,10 +11,16 @@ foreach corner {slow fast} {
 read_db $::env(CLOCK_DB)
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_SDC)
-source $::env(RC_TCL)
-set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+if {[info exists ::env(CLOCK_SPEF)]} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(CLOCK_SPEF)
+    }
+} else {
+    source $::env(RC_TCL)
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+}
 
 # midway between early and late arrival of the rising edge, by corner
 proc arrival {pin clock corner} {
