@@ -65,7 +65,7 @@ endef
 TIMED = /usr/bin/time -f "$(1) %e s" -a -o $(BUILD)/times.txt
 
 .PHONY: all synth floorplan place cts clocks grt route final paths picture early check_floorplan check_floorplan_bad FORCE
-all: synth floorplan place cts route final picture check_floorplan eco fast fast_picture low_power low_power_picture
+all: synth floorplan place cts route final picture check_floorplan eco fast fast_picture low_power low_power_picture spare spare_picture
 
 # synthesis
 synth: $(NETLIST)
@@ -287,14 +287,21 @@ ci: ci_function ci_flow ci_checks ci_eco ci_levels
 # The grade and the bank clock gates' level both start from the ECO's final DEF and share nothing else, so they run
 # side by side, each with its own log. The ECO's final DEF is built by then and held as it is, so that neither run
 # looks at the stamps of release 1.0 while the other writes them.
+# The spare level starts from release 1.3's final files once they are built and reads only them, so it runs beside
+# the rest of release 1.3's run.
 ci_levels: eco_final
 	@mkdir -p $(CI_OUT)
 	$(MAKE) --no-print-directory -o $(ECO_FINAL_DEF) ci_fast > $(CI_OUT)/ci_fast.log 2>&1 & fast=$$!; \
-	$(MAKE) --no-print-directory -o $(ECO_FINAL_DEF) ci_low_power > $(CI_OUT)/ci_low_power.log 2>&1; low_power=$$?; \
+	spare=1; low_power=1; \
+	if $(MAKE) --no-print-directory -o $(ECO_FINAL_DEF) low_power_final > $(CI_OUT)/ci_low_power.log 2>&1; then \
+		$(MAKE) --no-print-directory ci_spare > $(CI_OUT)/ci_spare.log 2>&1 & spare_job=$$!; \
+		$(MAKE) --no-print-directory -o $(ECO_FINAL_DEF) ci_low_power >> $(CI_OUT)/ci_low_power.log 2>&1; low_power=$$?; \
+		wait $$spare_job; spare=$$?; \
+	fi; \
 	wait $$fast; fast=$$?; \
-	cat $(CI_OUT)/ci_fast.log $(CI_OUT)/ci_low_power.log; \
-	echo "ci_levels: ci_fast exit $$fast, ci_low_power exit $$low_power"; \
-	[ $$fast -eq 0 ] && [ $$low_power -eq 0 ]
+	cat $(CI_OUT)/ci_fast.log $(CI_OUT)/ci_low_power.log $(CI_OUT)/ci_spare.log; \
+	echo "ci_levels: ci_fast exit $$fast, ci_low_power exit $$low_power, ci_spare exit $$spare"; \
+	[ $$fast -eq 0 ] && [ $$low_power -eq 0 ] && [ $$spare -eq 0 ]
 
 ci_function:
 	$(PYTHON) -m unittest
@@ -378,17 +385,18 @@ idle_power_bad: $(FINAL_DEF)
 # the ECO of release 1.1
 include eco/eco.mk
 
-# whole sign-off of the final block, the ECO, the 1.6 GHz grade and the bank clock gates' level, each followed by the
-# project's own checks; every step runs and any failure fails the target
+# whole sign-off of the final block, the ECO, the 1.6 GHz grade, the bank clock gates' level and the spare cells' level,
+# each followed by the project's own checks; every step runs and any failure fails the target
 SIGNOFF_OUT     := build/signoff/$(DESIGN)
 ECO_SIGNOFF_OUT := build/signoff/$(DESIGN)_eco
 FAST_SIGNOFF_OUT := build/signoff/$(DESIGN)_fast
 LOW_POWER_SIGNOFF_OUT := build/signoff/$(DESIGN)_low_power
+SPARE_SIGNOFF_OUT := build/signoff/$(DESIGN)_spare
 OWN_CHECKS      := check_floorplan check_vt check_route check_clones clone_proof clocks idle_power check_views ci_checks latency latency_bad \
 	scan_enable
 
 .PHONY: signoff idle_power idle_power_bad
-signoff: final views eco_final eco_synth eco_views fast_final fast_views low_power_final low_power_views
+signoff: final views eco_final eco_synth eco_views fast_final fast_views low_power_final low_power_views spare_final spare_views
 	status=0; \
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) -j $(THREADS) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; done; \
@@ -398,6 +406,8 @@ signoff: final views eco_final eco_synth eco_views fast_final fast_views low_pow
 	for check in $(FAST_OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; done; \
 	signoff run signoff/$(DESIGN)_low_power.toml --out $(LOW_POWER_SIGNOFF_OUT) -j $(THREADS) || status=1; \
 	for check in $(LOW_POWER_OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; done; \
+	signoff run signoff/$(DESIGN)_spare.toml --out $(SPARE_SIGNOFF_OUT) -j $(THREADS) || status=1; \
+	for check in $(SPARE_OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; done; \
 	exit $$status
 
 # the 1.6 GHz grade of release 1.2

@@ -38,6 +38,15 @@ set views {
         }
     }
 
+    # cells of one name pattern in a third colour, the spare groups say
+    if {[info exists ::env(HIGHLIGHT)]} {
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[string match $::env(HIGHLIGHT) [$inst getName]]} {
+                gui::highlight_inst [$inst getName] 3
+            }
+        }
+    }
+
     # The viewer leaves out cells under a pixel tall, so this view is drawn
     # at twice the scale and halved by make.
     save_image -resolution [expr {$resolution / 2}] $::env(PICTURE)

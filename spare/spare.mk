@@ -70,7 +70,7 @@ SPARE_LEFS = LEFS="$(call flow_var,TECH_LEF) $(call flow_var,SC_LEF) $(call flow
 $(SPARE_ROUTE_DB): $(SPARE)/stamps/route
 	@mkdir -p $(@D)
 	START_DB=$(LOW_POWER_FINAL)/$(DESIGN).odb PLACES=$(SPARE_PLACES) CLEAR_UM=$(SPARE_CLEAR_UM) REPORT=$(@D)/changes.txt \
-	OUT_DEF=$(@D)/patched.def $(SPARE_TIMED) -f "spare_cells %e s" $(PNR_EXE) -exit spare/spare_cells.tcl > $(@D)/spare_cells.log 2>&1 \
+	OUT_DEF=$(@D)/patched.def HELD=$(@D)/held.txt $(SPARE_TIMED) -f "spare_cells %e s" $(PNR_EXE) -exit spare/spare_cells.tcl > $(@D)/spare_cells.log 2>&1 \
 		|| { tail -20 $(@D)/spare_cells.log; exit 1; }
 	$(SPARE_LEFS) PATCHED_DEF=$(@D)/patched.def THREADS=$(THREADS) DRC_REPORT=$(abspath $(@D))/ties_drc.rpt \
 	OUT_DEF=$(@D)/ties.def ROUTE_ARGS="$(call flow_var,DETAILED_ROUTE_ARGS)" FASTROUTE_TCL="$(call flow_var,FASTROUTE_TCL)" \
@@ -79,10 +79,10 @@ $(SPARE_ROUTE_DB): $(SPARE)/stamps/route
 	$(SPARE_TIMED) -f "spare_ties %e s" $(PNR_EXE) -exit spare/route_ties.tcl > $(@D)/route_ties.log 2>&1 \
 		|| { tail -20 $(@D)/route_ties.log; exit 1; }
 	$(PYTHON) scripts/splice_nets.py $(@D)/patched.def $(@D)/ties.def --nets 'spare_*_tie' --out $(@D)/spliced.def
-	$(SPARE_LEFS) SPLICED_DEF=$(@D)/spliced.def FILL_CELLS="$(call flow_var,FILL_CELLS)" REPORT=$(@D)/changes.txt \
+	$(SPARE_LEFS) SPLICED_DEF=$(@D)/spliced.def HELD=$(@D)/held.txt FILL_CELLS="$(call flow_var,FILL_CELLS)" REPORT=$(@D)/changes.txt \
 	OUT_DB=$@ $(PNR_EXE) -exit spare/spare_final.tcl > $(@D)/spare_final.log 2>&1 \
 		|| { tail -20 $(@D)/spare_final.log; exit 1; }
-	@grep -E '^(groups|cells added|spacers removed|tie nets|fill added|spares held):' $(@D)/changes.txt
+	@grep -E '^(groups|cells added|spacers removed|tie nets|fill added|spares held|release dont_touch restored):' $(@D)/changes.txt
 
 # final database, parasitics, netlist and GDS by the flow's final stage, then timing of each mode
 $(SPARE)/stamps/final: $(SPARE_ROUTE_DB) FORCE
@@ -129,30 +129,32 @@ spare_check_clones: $(SPARE_FINAL_DEF) $(SPARE)/stamps/sources.done
 spare_clone_proof: $(SPARE_FINAL_DEF)
 	$(CELL_LIBS) $(PYTHON) scripts/clone_proof.py $(SPARE_FINAL_NETLIST) --out $(SPARE)/clone_proof
 
-# The clock report of the level must give release 1.3's, with each one's extracted wires and with the
-# placement's estimates, because the regfile clock pins lead the leaves by only a few ps over their floors.
+# The clock report of the level, on its extracted wires, must give release 1.3's, because the regfile clock pins
+# lead the leaves by only a few ps over their floors. Placement estimates are not compared: the database read
+# back from the DEF prices the clock trunks by set_wire_rc, where release 1.3's prices them by their layers.
 SPARE_CLOCKS := $(SPARE)/clocks
-SPARE_LEAD_MIN := slow 54 fast 14
+
+# The tie wires' coupling moves clock arrivals by up to 0.4 ps on the extracted wires, against margins of 9 ps over
+# the regfile pins' floors.
+SPARE_CLOCK_TOLERANCE := 0.5
 
 define spare_clock_report
-	MACRO_LEAD_MIN="$(SPARE_LEAD_MIN)" CLOCK_DB=$(1)/$(DESIGN).odb $(if $(3),CLOCK_SPEF=$(1)/$(DESIGN).spef) \
+	MACRO_LEAD_MIN="$(LOW_POWER_LEAD_MIN)" CLOCK_DB=$(1)/$(DESIGN).odb CLOCK_SPEF=$(1)/$(DESIGN).spef \
 	CLOCK_SDC=constraints/func.sdc REPORT=$(SPARE_CLOCKS)/$(2).txt $(CORNER_LIBS) RC_TCL=$(PLATFORM_DIR)/setRC.tcl \
 	$(PNR_EXE) -exit scripts/clock_report.tcl > $(SPARE_CLOCKS)/$(2).log 2>&1 || { tail -20 $(SPARE_CLOCKS)/$(2).log; exit 1; }
 endef
 
 spare_clocks: $(SPARE_FINAL_DEF) scripts/clock_report.tcl scripts/clock_report_diff.py
 	@mkdir -p $(SPARE_CLOCKS)
-	$(call spare_clock_report,$(LOW_POWER_FINAL),release_extracted,spef)
-	$(call spare_clock_report,$(SPARE_FINAL),level_extracted,spef)
-	$(call spare_clock_report,$(LOW_POWER_FINAL),release_estimated,)
-	$(call spare_clock_report,$(SPARE_FINAL),level_estimated,)
-	@cat $(SPARE_CLOCKS)/level_extracted.txt
-	$(PYTHON) scripts/clock_report_diff.py $(SPARE_CLOCKS)/release_extracted.txt $(SPARE_CLOCKS)/level_extracted.txt
-	$(PYTHON) scripts/clock_report_diff.py $(SPARE_CLOCKS)/release_estimated.txt $(SPARE_CLOCKS)/level_estimated.txt
+	$(call spare_clock_report,$(LOW_POWER_FINAL),release)
+	$(call spare_clock_report,$(SPARE_FINAL),level)
+	@cat $(SPARE_CLOCKS)/level.txt
+	$(PYTHON) scripts/clock_report_diff.py $(SPARE_CLOCKS)/release.txt $(SPARE_CLOCKS)/level.txt --tolerance $(SPARE_CLOCK_TOLERANCE)
 
-# release 1.3's report at the tree stage, before routing, must differ from its final one
+# release 1.3's report at the tree stage, on placement estimates, must differ from the level's
 spare_clocks_bad: spare_clocks
-	! $(PYTHON) scripts/clock_report_diff.py $(LOW_POWER_BUILD)/cts/clocks.txt $(SPARE_CLOCKS)/level_extracted.txt
+	! $(PYTHON) scripts/clock_report_diff.py $(LOW_POWER_BUILD)/cts/clocks.txt $(SPARE_CLOCKS)/level.txt \
+		--tolerance $(SPARE_CLOCK_TOLERANCE)
 
 spare_idle_power: $(SPARE_FINAL_DEF)
 	$(IDLE_POWER) --def $(SPARE_FINAL_DEF) --spef $(SPARE_FINAL)/$(DESIGN).spef --netlist $(SPARE_FINAL_NETLIST) \
@@ -211,3 +213,38 @@ $(SPARE_VIEWS)/$(DESIGN)_spares.tsv: $(SPARE_FINAL_DEF) scripts/spare_list.py
 
 spare_check_views: $(SPARE_VIEW_OUTPUTS)
 	$(PYTHON) scripts/check_views.py --dir $(SPARE_VIEWS)
+
+# the spare check, and the spare mark in the chain traces
+include spare/checks.mk
+include spare/scan_checks.mk
+
+# pictures of the placed and the routed level, the spare cells highlighted
+SPARE_PICTURE        := doc/layout_spare.png
+SPARE_PICTURE_ROUTED := doc/layout_spare_routed.png
+
+.PHONY: spare_picture
+spare_picture: spare_final
+	$(MAKE) --no-print-directory $(SPARE_PICTURE) $(SPARE_PICTURE_ROUTED)
+
+$(SPARE_PICTURE) $(SPARE_PICTURE_ROUTED) &: $(SPARE_FINAL_DEF) flow/picture.tcl
+	HIGHLIGHT='spare_*' $(call draw_pictures,$(SPARE_FINAL_DEF),$(SPARE),$(SPARE_PICTURE),$(SPARE_PICTURE_ROUTED))
+
+# own checks of release 1.3 on the level, those of the spare cells and the spare mark, with their bad cases
+SPARE_OWN_CHECKS := spare_same_sources spare_check_floorplan spare_check_vt spare_check_route spare_check_clones \
+	spare_clone_proof spare_clocks spare_clocks_bad spare_idle_power spare_check_views spare_equivalence spare_scan_shift \
+	spare_scan_enable spare_latency spare_enable_slack spare_check_gates spare_edges spare_edges_bad spare_reach_planned \
+	spare_check_spares spare_check_spares_bad spare_scan_mark_bad
+
+# continuous integration: the level's ECO from release 1.3's final files, its copies of the RTL and benches against
+# release 1.3's (whose function groups then stand for both), and its own checks with their bad cases
+.PHONY: ci_spare spare_same_sources
+spare_same_sources: $(SPARE)/stamps/sources.done
+	diff -r $(LOW_POWER)/rtl $(SPARE)/rtl
+	diff -r -x pending $(LOW_POWER)/tb $(SPARE)/tb
+
+ci_spare:
+	$(MAKE) --no-print-directory $(SPARE)/stamps/sources.done $(SPARE_NETLIST) $(SPARE_FINAL_DEF)
+	$(MAKE) --no-print-directory spare_same_sources spare_reach_planned spare_check_spares spare_check_spares_bad \
+		spare_check_floorplan spare_scan_mark_bad spare_check_gates spare_clocks spare_clocks_bad spare_equivalence \
+		spare_scan_shift
+	cat $(SPARE)/times.txt

@@ -1,0 +1,137 @@
+#!/usr/bin/env python3
+"""Write the spare list of a routed render engine: every spare cell with its group, type and place, and the
+group's nearest free-running clock leaf of the core registers.
+
+Usage: spare_list.py FINAL.def --platform DIR --out LIST.tsv
+"""
+
+import argparse
+import glob
+import os
+import re
+import sys
+
+SPARE = re.compile(r"^spare_([^_]+)_([^_]+)_(\d+)$")
+REGISTERS = "u_registers."
+SYNTHESIS_GATE = "clockgate$"
+
+
+def lef_sizes(platform):
+    sizes = {}
+    for path in glob.glob(os.path.join(platform, "lef", "*.lef")):
+        master = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if words[:1] == ["MACRO"]:
+                    master = words[1]
+                elif master and words[:1] == ["SIZE"]:
+                    sizes[master] = (float(words[1]), float(words[3]))
+    if not sizes:
+        sys.exit("spare list: no cell sizes under %s" % platform)
+    return sizes
+
+
+def section(text, name, path):
+    match = re.search(r"^%s (\d+) ;\n(.*?)^END %s$" % (name, name), text, re.S | re.M)
+    if not match:
+        sys.exit("spare list: no %s in %s" % (name, path))
+    statements = [statement.strip() for statement in match.group(2).split(";\n") if statement.strip()]
+    if len(statements) != int(match.group(1)):
+        sys.exit("spare list: read %d of %s %s in %s" % (len(statements), match.group(1), name, path))
+    return statements
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("def_file")
+    parser.add_argument("--platform", required=True)
+    parser.add_argument("--out", required=True)
+    arguments = parser.parse_args()
+
+    sizes = lef_sizes(arguments.platform)
+    text = open(arguments.def_file).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+
+    # cell centres
+    cells = {}
+    for statement in section(text, "COMPONENTS", arguments.def_file):
+        match = re.match(r"- (\S+) (\S+) .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", statement, re.S)
+        if not match:
+            sys.exit("spare list: cannot read component: %s" % statement[:100])
+        name, master, x, y, orient = match.groups()
+        width, height = sizes.get(master, (0.0, 0.0))
+        cells[name.replace("\\", "")] = (master, int(x) / units + width / 2, int(y) / units + height / 2)
+
+    # clock nets: driver and sinks
+    driver_of = {}
+    sinks_of = {}
+    input_net = {}
+    for statement in section(text, "NETS", arguments.def_file):
+        head = statement.split("+ ROUTED")[0]
+        name = head.split()[1].replace("\\", "")
+        pins = [(inst.replace("\\", ""), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", head)]
+        for inst, pin in pins:
+            if pin in ("A", "CLK"):
+                input_net[(inst, pin)] = name
+        if "+ USE CLOCK" not in head:
+            continue
+        for inst, pin in pins:
+            if pin in ("Y", "GCLK") or inst == "PIN":
+                driver_of[name] = inst
+            elif pin == "CLK":
+                sinks_of.setdefault(name, []).append(inst)
+
+    # leaves of the core registers with no gate of synthesis on the way to the clock port
+    leaves = {}
+    for name, sinks in sinks_of.items():
+        if not any(sink.startswith(REGISTERS) and cells.get(sink, ("",))[0].startswith("SDFH") for sink in sinks):
+            continue
+        gates = []
+        net = name
+        for depth in range(64):
+            driver = driver_of.get(net)
+            if driver is None or driver == "PIN":
+                break
+            if cells[driver][0].startswith("ICG"):
+                gates.append(driver)
+                net = input_net.get((driver, "CLK"))
+            else:
+                net = input_net.get((driver, "A"))
+            if net is None:
+                sys.exit("spare list: cannot trace clock net %s back to its port" % name)
+        else:
+            sys.exit("spare list: clock net %s is deeper than 64 stages" % name)
+        if not any(gate.startswith(SYNTHESIS_GATE) for gate in gates):
+            points = [cells[driver_of[name]][1:]] + [cells[sink][1:] for sink in sinks if sink in cells]
+            leaves[name] = (points, gates)
+    if not leaves:
+        sys.exit("spare list: no free-running clock leaf of the core registers")
+
+    # groups and their cells
+    groups = {}
+    for name, (master, x, y) in cells.items():
+        match = SPARE.match(name)
+        if match:
+            groups.setdefault(match.group(1), []).append((name, match.group(2), master, x, y))
+    if not groups:
+        sys.exit("spare list: no spare cells in %s" % arguments.def_file)
+
+    with open(arguments.out, "w") as out:
+        out.write("group\tcell\ttype\tx_um\ty_um\tleaf_net\tleaf_um\tleaf_gates\n")
+        for group in sorted(groups):
+            members = sorted(groups[group])
+            centre_x = sum(member[3] for member in members) / len(members)
+            centre_y = sum(member[4] for member in members) / len(members)
+            distance, leaf = min((min(abs(px - centre_x) + abs(py - centre_y) for px, py in points), net)
+                                 for net, (points, _) in leaves.items())
+            gates = " ".join(leaves[leaf][1]) or "-"
+            for name, kind, master, x, y in members:
+                out.write("%s\t%s\t%s\t%.3f\t%.3f\t%s\t%.1f\t%s\n" % (group, name, master, x, y, leaf, distance, gates))
+    print("spare list: %d groups, %d cells, %d free-running leaves of the core registers" % (
+        len(groups), sum(len(members) for members in groups.values()), len(leaves)))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
