@@ -9,8 +9,9 @@ check and cases N1 to N5 from a later reading of the plan. Findings A1 to A5
 come from a reading of the record bands and lane masks that mend N1. Findings
 E1 to E3 come from a reading of the memory hold that release 1.1 adds to the
 released design as an ECO. Findings F1 to F5 come from a reading of the
-1.6 GHz grade of release 1.2 against its budgets, and findings H1 to H4 from a
-reading of the bank clock gates of release 1.3. Findings G1 to G5 belong to a
+1.6 GHz grade of release 1.2 against its budgets, findings H1 to H4 from a
+reading of the bank clock gates of release 1.3, and findings S1 to S6 from a
+reading of the spare cells of release 1.4. Findings G1 to G5 belong to a
 derivative that was withdrawn and are kept as lessons (see Withdrawn
 derivative). A finding of high severity makes the block fail its function or a
 target in normal use. One of medium severity does so only at a mode change, a
@@ -490,6 +491,88 @@ The run column names the testbench or flow run that covers each finding.
        1.1's least lead by the same measure.
      - the level's clock report at SS and FF
      - |run-H4|
+   * - S1
+     - A grid of 16 um squares from the core's corner ends at x = 176 um and
+       leaves a 6.6 um strip at the east edge without a square. A drain
+       output register at (182.3, 48) is then 22.3 um from a group, over the
+       20 um reach, where the tile port logic stands.
+     - high
+     - fixed
+     - The core is cut into 12 by 8 equal squares of 15.215 x 14.074 um, and
+       the reach of every standard cell is computed from the planned places
+       on release 1.3's final DEF before the ECO is built. A channel group
+       stands at the middle of the channel cells that no square group
+       reaches, since a group at the channel's middle left a cell at the
+       mouth of the south-east channel 20.5 um away.
+     - the reach item of the spare check on the planned places and on the
+       final DEF, and a copy without the east edge groups that must fail
+     - |run-S1|
+   * - S2
+     - The incremental route moves neighbouring wires and clock trunks, and
+       dont_touch or fixed wires don't stop it. A rerouted feed that costs
+       5 ps of the regfile clock pins' lead at FF fails the clock report and
+       hold at the macro inputs, and with the tree kept and no room for hold
+       buffers in the channels the level has no legal fix.
+     - high
+     - fixed
+     - Only the tie nets are routed, in a scratch session in which every
+       other net is special wiring, and their wiring is spliced into the
+       patched DEF. Sign-off freezes the netlist, and a goal holds
+       ``nets_rerouted`` at 0.
+     - the ``nets_rerouted`` goal, the clock report on extracted wires equal
+       to release 1.3's at SS and FF, and sign-off hold at FF
+     - |run-S2|
+   * - S3
+     - A control bit clocked from the nearest leaf of its domain can land
+       behind a clock gate that synthesis put on the counters. It is then
+       written over the ring only while the engine is busy, so a write with
+       the engine idle is lost while its response reports it done. A used
+       flop left off the chains breaks full scan.
+     - high
+     - fixed
+     - A used flop takes its clock from a leaf of its RTL register's own
+       branch, behind the same gates, a control bit from the free-running
+       branch of the core registers, and it is always stitched into a chain.
+       The spare list names each group's nearest such leaf.
+     - on the later level that uses a spare: a ring write to the new bit with
+       the engine idle, the equivalence proof's clock sources, and a chain
+       trace that holds the used flop; here, the spare list's leaf column
+     - |run-S3|
+   * - S4
+     - The floorplan check and the scan chain trace fail on any scan flop on
+       no chain, so every spare flop fails both. Leaving them out by name
+       would later hide a used spare flop whose scan input is still tied.
+     - low
+     - fixed
+     - A flop is a spare only while its ``CLK``, ``SE`` and ``SI`` are all on
+       one net driven by a ``TIELO`` output, and every other flop must be on
+       a chain.
+     - two bad copies, an unstitched flop that is not a spare and a spare flop
+       clocked from a leaf, each failing both checks
+     - |run-S4|
+   * - S5
+     - The router refuses to connect or disconnect a pin of a dont_touch
+       instance, so spares made dont_touch at creation stop the ECO at their
+       first tie or supply connection.
+     - low
+     - fixed
+     - Inputs and supplies are connected first, and dont_touch is set in the
+       last session, which writes the database.
+     - the spare check reads dont_touch of every spare from the final
+       database
+     - |run-S5|
+   * - S6
+     - The plan's figures were wrong: a group holds 16 cells, not 17, and on
+       an ECO level the floorplan check counts fill in the placed
+       utilization (release 1.1 read 94.7% that way).
+     - low
+     - fixed
+     - The specification derives the group count, cells, area and
+       utilization for this floorplan, and the floorplan check leaves fill and
+       decaps out of the placed utilization.
+     - the count and mix item of the spare check against the 16-cell list;
+       the floorplan check on the level's final DEF
+     - |run-S6|
 
 .. |run-R1| replace:: bench run ``test=back_to_back``
 .. |run-R2| replace:: bench run ``test=core_reset``; gate-level simulation from random starts and all ones (sign-off gatesim)
@@ -525,6 +608,12 @@ The run column names the testbench or flow run that covers each finding.
 .. |run-H2| replace:: ``make low_power_check_gates`` on the level's final DEF, with ``make low_power_check_gates_bad``; ``make low_power_clocks``; sign-off hold at the macro inputs
 .. |run-H3| replace:: sign-off of ``render_engine_low_power``, items power and goals; ``make low_power_edges`` and ``make low_power_edges_bad``, which must fail the copy with one gate held open
 .. |run-H4| replace:: ``make low_power_clocks``, at SS and FF
+.. |run-S1| replace:: ``make spare_reach_planned`` and ``make spare_check_spares``; ``make spare_check_spares_bad``, case ``east_edge``
+.. |run-S2| replace:: sign-off of ``render_engine_spare``, items frozen, goals and slack; ``make spare_clocks``, with ``make spare_clocks_bad``
+.. |run-S3| replace:: the spare list of ``make spare_views``; the rest falls to the level that uses a spare
+.. |run-S4| replace:: ``make spare_check_floorplan``, ``make spare_scan_shift`` and ``make spare_scan_mark_bad``
+.. |run-S5| replace:: ``make spare_check_spares``, item dont_touch
+.. |run-S6| replace:: ``make spare_check_spares``, item mix; ``make spare_check_floorplan``
 
 Withdrawn derivative
 --------------------

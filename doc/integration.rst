@@ -11,7 +11,8 @@ flat ASAP7 block of 186.894 x 116.910 um with 529 signal pins, a core clock of
 given in the Render engine specification and the ports and protocols in the
 Render engine interface. A 1.6 GHz grade with a core clock of 625 ps takes the
 same place in the chip (see 1.6 GHz grade), and so does a level with gated bank
-clocks that draws less power at 680 ps (see Bank clock gates).
+clocks that draws less power at 680 ps (see Bank clock gates). Release 1.4
+adds spare cells to that level for metal-only changes (see Spare cells).
 
 Hand-off views
 --------------
@@ -731,3 +732,52 @@ without an access, and a macro that draws little at such an edge gains little
 from the gates. Sign-off adds the same memory estimates as release 1.1,
 1.5 mW a register file and 2.5 mW for the table SRAM (see Figures and
 estimates).
+
+Spare cells
+-----------
+
+Release 1.4 adds ``render_engine_spare``, release 1.3 with 82 groups of 16
+spare cells in its free sites (Render engine specification, Spare cells).
+Every cell and net of release 1.3 keeps its place and wiring, and sign-off
+holds the ports, pins, pin order, outline, placement, clock tree and netlist
+against release 1.3's final DEF, with the spares and their tie nets excepted.
+The chip takes release 1.4 in place of release 1.3 without a change to its
+floorplan, timing budgets or power grid. Ports, timing and behaviour at the
+ports are those of release 1.3.
+
+The level's views are written by ``make spare_views`` into
+``build/spare/views``, with the file names of the table under Hand-off views
+and the spare list ``render_engine_spares.tsv`` beside them. The netlist holds
+the spare cells, each with its inputs on its group's tie net and its outputs
+open, and the spare flops are on no chain, so the scan chain lengths are those
+of release 1.3. The timing models carry no arc for the spares.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column of the spare list
+     - content
+   * - ``group``
+     - group name, ``x<column>y<row>`` for a square of the core or
+       ``c<n|s><index>`` for a pair channel of the north or south bank row
+   * - ``cell``, ``type``
+     - instance name and master
+   * - ``x_um``, ``y_um``
+     - centre of the cell
+   * - ``leaf_net``, ``leaf_um``
+     - the group's nearest clock leaf of the free-running branch of the core
+       registers, and its distance from the group's centre
+   * - ``leaf_gates``
+     - clock gates between that leaf and ``clk``, ``-`` for none
+
+A metal-only change on the chip is made in the block's database of release
+1.4 and handed back as the block's new views. The change lifts dont_touch from
+the spares that it rewires, connects them, reroutes only its own nets in the
+same way as the tie nets were routed, and sets dont_touch again. A new
+register bit takes a spare flop of a group near its logic, its clock from the
+leaf that the spare list names (or from a leaf of its RTL register's own
+branch, behind the same gates, where that differs), and its place in a core
+chain, so the chain lengths of the scan test program change with it. The
+free-running leaves of the core registers stand in the south-west of the
+block, so a flop used far from them needs a long clock wire, whose delay the
+change must close.

@@ -1470,3 +1470,173 @@ edges at each regfile clock pin against the accesses of that port. Every
 access must have its edge, and an edge without an access is allowed only
 while the memory hold is active. The count must fail on a copy with one gate
 held open.
+
+Spare cells
+-----------
+
+The spare cells level, ``render_engine_spare``, is release 1.4. It is release
+1.3 with groups of spare cells in its free sites, so that a change found after
+the base layers are made can be made in metal alone. A change of the size of a
+control register bit, with its decode and a net to the bank rows, is the
+intended case. Every cell and net of release 1.3 is kept with its place and
+wiring, and the function, ports, pins, pin order, outline and every target are
+those of release 1.3. The chip therefore takes release 1.4 in place of release
+1.3.
+
+Spare group
+~~~~~~~~~~~
+
+A group holds 16 LVT cells in one or a few nearby rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - width (um)
+     - use
+   * - ``INVx2``
+     - 2
+     - 0.216
+     - inversion, a polarity fix on an existing net
+   * - ``BUFx4f``
+     - 2
+     - 0.432
+     - a new net to the bank rows, or a split load
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - 0.324
+     - decode of a register bit with an enable
+   * - ``AND2x2``, ``OR2x2``
+     - 1 each
+     - 0.324
+     - a term added to an enable or a clear, with the drive of an x2 cell
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - 0.540
+     - a 2:1 mux or a two-term select in one cell
+   * - ``XOR2x1``
+     - 1
+     - 0.648
+     - a compare or a parity bit
+   * - ``SDFHx1``
+     - 2
+     - 1.350
+     - a new register bit, the design's scan flop, so that it joins a chain
+   * - ``TIELOx1``
+     - 1
+     - 0.162
+     - the group's tie net
+
+A group is 7.83 um of row, about 2.114 um2. The mix forms the four OR
+functions that a channel needs to reach its four bank gates. Every input of
+the group, the flops' ``CLK``, ``SE``, ``SI`` and ``D`` included, is on the
+group's tie net, which the ``TIELOx1`` drives, and every output is open. The
+flops are therefore off the clock tree and out of the scan chains. A flop
+whose ``CLK``, ``SE`` and ``SI`` are all on one net driven by a ``TIELO``
+output is a spare by that mark, whatever its name. The floorplan check and the
+scan chain trace skip a flop on no chain only by this mark.
+
+Cells are named ``spare_<group>_<type>_<n>``, for example
+``spare_x05y03_NAND2x1_1``, and the tie net ``spare_<group>_tie``. Group names
+hold no underscore, so scripts find the cells by query. The cells are made
+dont_touch after their inputs and supplies are connected, because a dont_touch
+instance cannot be connected or disconnected.
+
+Places
+~~~~~~
+
+The core of 182.574 x 112.590 um is cut into 12 by 8 equal squares of
+15.215 x 14.074 um, so no strip at an edge is left without a square. A square
+whose rows cover at least half of it, macros and their keep-outs left out,
+gets one group at the free sites nearest its centre. Each of the eight pair
+channels of the bank rows gets one more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - squares with a group
+     - 74 of 96
+   * - channel groups
+     - 8
+   * - groups
+     - 82
+   * - spare cells
+     - 1,312 (2.4% of release 1.3's 54,930)
+   * - spare area
+     - 173.4 um2 (0.84% of the core)
+   * - placed utilization, fill and decaps left out
+     - 70.9% for release 1.3's final cells, 71.7% with the spares
+
+The 22 squares without a group lie under the table SRAM and the bank rows. A
+channel's middle is too far from the cells at its mouth on the core edge, so a
+channel group stands at the middle of the channel cells that no square group
+reaches, in the two east channels, and at the channel's middle otherwise.
+
+Every standard cell must lie within 20 um (Manhattan) of a group's centre. The
+reach is computed from the planned places on release 1.3's final DEF before
+the ECO is built, and again from the placed groups on the final DEF.
+
+A cell of a group takes the free place nearest its group's place that holds
+the four middle M2 tracks of its row clear of signal wiring (all six for a
+flop) and keeps a free site to each neighbour. The input pins then keep their
+access points, and the tie wires do not meet the wiring of release 1.3. Fill
+and decap cells are the free sites. Sites beside a clock buffer or gate are
+taken only where the next free place is more than 3 um farther away.
+
+Wiring
+~~~~~~
+
+Only the tie nets are routed. The router moves neighbouring wires and clock
+trunks wherever it reroutes, whatever their status, so the tie nets are routed
+in a scratch session from the patched DEF in which every other net is held as
+special wiring. Their wiring is then spliced into the patched DEF, the sites
+left over are filled again, and release 1.3's dont_touch cells and nets, which
+its DEF does not carry, are restored.
+
+Timing and power
+~~~~~~~~~~~~~~~~
+
+The spares switch nothing and add leakage only. With every net of release 1.3
+kept, timing changes only by the coupling of the short tie wires and by the
+fill and decaps that the groups replace. This matters at the regfile clock
+pins, which lead the register leaves by only a few ps over the clock report's
+floors (54 ps at SS and 14 ps at FF). The level's clock report on its
+extracted wires must therefore give release 1.3's figures. A path that fails
+is fixed by moving the spare group that causes it, never a cell of release
+1.3.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A later change is a level of its own, whose frozen table keeps the base layers
+of release 1.4's final DEF. It lifts dont_touch from the spares that it
+rewires and sets it again after. A flop that it uses takes its clock from a
+leaf net of the same branch, behind the same gates, as the RTL register that
+it implements. A control register bit belongs on the free-running branch of
+the core registers (``u_registers``), never on a leaf behind a gate that
+synthesis put on the counters, because a ring write with the engine idle
+would then be lost while its response reports it done. The spare list names
+each group's nearest leaf of that branch. A used flop is always stitched into
+a core chain in metal, since the block is full scan.
+
+Verification
+~~~~~~~~~~~~
+
+The locked bench and release 1.1's extra bench run on the level's RTL copy,
+which is release 1.3's, and the routed netlist is proved equal to it. Every
+check of release 1.3 runs on the level. Sign-off freezes the ports, pins, pin
+order, outline, placement, clock tree and netlist against release 1.3's final
+DEF, with the spares and their tie nets excepted, and a goal holds the
+rerouted nets to the 82 new tie nets.
+
+The spare check reads the final DEF, netlist and database. It holds the count
+and mix of each group, every spare input on its group's tie net, every spare
+output open, no spare on a chain or on the clock tree, dont_touch on every
+spare and the reach of every standard cell. It must fail on four copies: a
+spare output wired to a net, a group short of a type, a spare flop in a chain,
+and the level without its east edge groups. The floorplan check and the scan
+chain trace must each fail on two copies, one with an unstitched flop that is
+not a spare and one with a spare flop clocked from a leaf but on no chain.
