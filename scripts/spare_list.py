@@ -6,30 +6,14 @@ Usage: spare_list.py FINAL.def --platform DIR --out LIST.tsv
 """
 
 import argparse
-import glob
-import os
 import re
 import sys
+
+from check_floorplan import lef_sizes
 
 SPARE = re.compile(r"^spare_([^_]+)_([^_]+)_(\d+)$")
 REGISTERS = "u_registers."
 SYNTHESIS_GATE = "clockgate$"
-
-
-def lef_sizes(platform):
-    sizes = {}
-    for path in glob.glob(os.path.join(platform, "lef", "*.lef")):
-        master = None
-        with open(path) as lef:
-            for line in lef:
-                words = line.split()
-                if words[:1] == ["MACRO"]:
-                    master = words[1]
-                elif master and words[:1] == ["SIZE"]:
-                    sizes[master] = (float(words[1]), float(words[3]))
-    if not sizes:
-        sys.exit("spare list: no cell sizes under %s" % platform)
-    return sizes
 
 
 def section(text, name, path):
@@ -50,6 +34,8 @@ def main():
     arguments = parser.parse_args()
 
     sizes = lef_sizes(arguments.platform)
+    if not sizes:
+        sys.exit("spare list: no cell sizes under %s" % arguments.platform)
     text = open(arguments.def_file).read()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
 

@@ -7,10 +7,10 @@ Exit code 1 if a standard cell lies farther than the reach from every planned gr
 """
 
 import argparse
-import glob
-import os
 import re
 import sys
+
+from check_floorplan import lef_sizes
 
 COLUMNS = 12
 ROWS = 8
@@ -18,22 +18,6 @@ FREE_SHARE = 0.5
 REACH = 20.0
 BANK = "fakeregfile_128x64"
 PHYSICAL = ("FILLER", "DECAP", "TAPCELL")
-
-
-def lef_sizes(platform):
-    sizes = {}
-    for path in glob.glob(os.path.join(platform, "lef", "*.lef")):
-        master = None
-        with open(path) as lef:
-            for line in lef:
-                words = line.split()
-                if words[:1] == ["MACRO"]:
-                    master = words[1]
-                elif master and words[:1] == ["SIZE"]:
-                    sizes[master] = (float(words[1]), float(words[3]))
-    if not sizes:
-        sys.exit("spare places: no cell sizes under %s" % platform)
-    return sizes
 
 
 def read_def(path, sizes):
@@ -88,6 +72,8 @@ def main():
     arguments = parser.parse_args()
 
     sizes = lef_sizes(arguments.platform)
+    if not sizes:
+        sys.exit("spare places: no cell sizes under %s" % arguments.platform)
     rows, cells = read_def(arguments.def_file, sizes)
     row_height = sizes[next(master for _, master, *_ in cells if master.startswith("TAPCELL"))][1]
 
