@@ -442,3 +442,30 @@ on global routes in parentheses. Each row names its record.
      - 0
      - 14,573
      - release_1_3.rst
+   * - spare cells, fill and decap sites only
+     - scratch route of the tie nets, 9 pins without access
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - spare_cells.rst
+   * - spare cells, middle four M2 tracks clear
+     - final
+     - +12.5
+     - 0
+     - +10.3 at FF, +24.2 at SS
+     - n/a
+     - 0
+     - 14,746
+     - spare_cells.rst
+   * - spare cells, whole sign-off, first
+     - sign-off, FAIL on the goal ``nets_rerouted`` (82 against 0) and on record
+     - +14.6
+     - 0
+     - +10.1 at FF
+     - n/a
+     - 0
+     - 14,746
+     - spare_cells.rst

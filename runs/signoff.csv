@@ -75,3 +75,22 @@ render_engine_low_power,setup_slack_ns,0.013502
 render_engine_low_power,synth_cells,47860
 render_engine_low_power,timed_endpoints,41009
 render_engine_low_power,wire_length_um,447324
+render_engine_spare,bench_cycles,41678
+render_engine_spare,bench_idle_end_ns,28341.4
+render_engine_spare,bench_idle_start_ns,26140.9
+render_engine_spare,bench_load_end_ns,25380
+render_engine_spare,bench_load_start_ns,24792.5
+render_engine_spare,bench_pixels_per_cycle,12
+render_engine_spare,cell_area_um2,8727.03
+render_engine_spare,core_area_um2,20556
+render_engine_spare,die_area_um2,21849.8
+render_engine_spare,excepted_endpoints,868
+render_engine_spare,exceptions,8
+render_engine_spare,hold_slack_ns,0.010096
+render_engine_spare,max_delays_ns,0.68
+render_engine_spare,period_ns,0.68
+render_engine_spare,power_mw,128.658
+render_engine_spare,setup_slack_ns,0.014621
+render_engine_spare,synth_cells,47860
+render_engine_spare,timed_endpoints,41009
+render_engine_spare,wire_length_um,449015
