@@ -50,13 +50,13 @@ spare_places: low_power_final
 	$(MAKE) --no-print-directory $(SPARE_PLACES)
 
 $(SPARE)/stamps/places: FORCE
-	$(call stamp,$(LOW_POWER_FINAL_DEF) scripts/spare_places.py,)
+	$(call stamp,$(LOW_POWER_FINAL_DEF) scripts/spare_places.py scripts/check_floorplan.py,)
 
 $(SPARE_PLACES): $(SPARE)/stamps/places
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/spare_places.py $(LOW_POWER_FINAL_DEF) --platform $(PLATFORM_DIR) --out $@ --report $(@D)/plan.txt
 
-# The ECO: spares placed in free sites with every cell of release 1.3 locked, tie nets routed in a scratch session
+# The ECO: spares placed in free sites with every cell of release 1.3 kept in place, tie nets routed in a scratch session
 # that holds every other net as special wiring, their wiring spliced into the patched DEF, then fill again.
 spare_route: low_power_final
 	$(MAKE) --no-print-directory $(SPARE_ROUTE_DB)
@@ -207,7 +207,7 @@ $(SPARE_VIEWS)/stamps/views: $(SPARE_FINAL_DEF) FORCE
 $(SPARE_VIEW_OUTPUTS) &: $(SPARE_VIEWS)/stamps/views
 	$(call hand_off_views,$(SPARE_FINAL),$(SPARE_VIEWS))
 
-$(SPARE_VIEWS)/$(DESIGN)_spares.tsv: $(SPARE_FINAL_DEF) scripts/spare_list.py
+$(SPARE_VIEWS)/$(DESIGN)_spares.tsv: $(SPARE_FINAL_DEF) scripts/spare_list.py scripts/check_floorplan.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/spare_list.py $(SPARE_FINAL_DEF) --platform $(PLATFORM_DIR) --out $@
 

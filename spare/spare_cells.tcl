@@ -45,8 +45,9 @@ foreach row [$block getRows] {
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 
-# Free sites are the fill and decap cells. Sites within a site and a row of a clock buffer or gate are
-# taken only where a group finds too few others, to keep the tie wires off the tree's cells.
+# Free sites are the fill and decap cells; no placer runs, so no cell of release 1.3 moves. Sites within
+# a site and a row of a clock buffer or gate are taken only where the nearest other place is more than
+# CLEAR_UM farther, to keep the tie wires off the tree's cells.
 set clock_boxes {}
 set row_cells [dict create]
 foreach inst [$block getInsts] {
@@ -273,7 +274,7 @@ proc place_cell {inst target_x target_y} {
     }
     set best [best_place $width $needed $target_x $target_y 1]
     set open [best_place $width $needed $target_x $target_y 0]
-    if {$best eq "" || ($open ne "" && [lindex $best 0] - [lindex $open 0] > $::env(CLEAR_UM) * 1000)} {
+    if {$best eq "" || ($open ne "" && [lindex $best 0] - [lindex $open 0] > [ord::microns_to_dbu $::env(CLEAR_UM)])} {
         set best $open
     }
     if {$best eq ""} {
