@@ -469,3 +469,21 @@ on global routes in parentheses. Each row names its record.
      - 0
      - 14,746
      - spare_cells.rst
+   * - spare cells, whole sign-off, recorded
+     - sign-off, PASS
+     - +14.6
+     - 0
+     - +10.1 at FF, +24.1 at SS
+     - n/a
+     - 0
+     - 14,746
+     - spare_cells.rst
+   * - release 1.4, spare level from a clean checkout, release bars
+     - sign-off, PASS, every own check passing
+     - +14.6
+     - 0
+     - +10.1 at FF, +24.1 at SS
+     - n/a
+     - 0
+     - 14,746
+     - release_1_4.rst
