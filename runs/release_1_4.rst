@@ -31,11 +31,12 @@ shared the machine::
     SIGNOFF PASS render_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS render_engine_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS render_engine_fast: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS render_engine_low_power: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-No own check of those levels failed. The run had reached the sign-off of the
-bank clock gates' level, and not yet the spare level, when the records were
-written, because the five sign-offs in turn take over two hours on a shared
-machine.
+No own check of those four levels failed. The run was stopped at the start
+of the spare level's sign-off, after 3 hours 20 minutes on a shared machine,
+because the five sign-offs in turn take longer than the time left. That level
+is signed off by the second checkout.
 
 The spare level's sign-off takes about 40 minutes on its own, so the five
 levels in turn take over two hours. The level was therefore also built and
