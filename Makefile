@@ -418,3 +418,6 @@ include low_power/low_power.mk
 
 # the spare cells of release 1.4
 include spare/spare.mk
+
+# the control bit of release 1.5, holding the bank clock gates open
+include gate_control/gate_control.mk
