@@ -1,18 +1,11 @@
 #!/usr/bin/env bash
-# edges at the regfile clock pins against their ports' accesses, in poppy runs of the sustained workload with
-# tests/bank_edges/edge_checker.sv bound into every regfile
-# Usage: tools/bank_edges.sh --design DESIGN.json --out DIR (--def FILE.def | --netlist FILE.v | --rtl) [--bad]
-#        [--threads N]
-# With --def and --netlist the given netlist is run once its cells are found to be those of the layout.
-# Exit 0 on a pass, 1 on a fault or a failed run, 2 where the runs could not start (arguments, tools, files, compile).
-# With --bad one bank clock gate is held open in a copy of the netlist. Exit 0 then needs the check to fail at that
-# gate's pin on edges without an access and on nothing else, and exit 1 means that it was not caught.
+# edges at the regfile clock pins against their ports' accesses, in poppy runs of the sustained workload
 set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 
 usage() {
     echo "usage: $0 --design DESIGN.json --out DIR (--def FILE.def | --netlist FILE.v | --rtl) [--bad]" \
-        "[--threads N]" >&2
+        "[--gates-open 0|1] [--threads N]" >&2
     exit 2
 }
 
@@ -22,6 +15,8 @@ def=
 netlist=
 rtl=0
 bad=0
+pins=()
+gates_open=
 threads=4
 # a hung run only, since a gate-level run of the workload takes seconds
 seconds=600
@@ -36,6 +31,7 @@ while [ $# -gt 0 ]; do
         --threads) [ $# -ge 2 ] || usage; threads=$2; shift 2 ;;
         --rtl) rtl=1; shift ;;
         --bad) bad=1; shift ;;
+        --gates-open) [ $# -ge 2 ] || usage; gates_open=$2; shift 2 ;;
         *) usage ;;
     esac
 done
@@ -45,6 +41,10 @@ if [ $rtl -eq 1 ]; then
 else
     [ -n "$def$netlist" ] || usage
 fi
+case $gates_open in
+    ''|0|1) ;;
+    *) usage ;;
+esac
 [ "$threads" -le 4 ] 2>/dev/null || { echo "bank edges: at most 4 threads" >&2; exit 2; }
 commands=(poppy "$python" timeout)
 if [ $rtl -eq 0 ]; then
@@ -61,6 +61,11 @@ for file in "$design" $def $netlist; do
 done
 design=$(realpath "$design")
 
+# runs with the control bit clear and set go apart
+states=(clear set)
+if [ -n "$gates_open" ]; then
+    out=$out/${states[$gates_open]}
+fi
 if [ $bad -eq 1 ]; then
     out=$out/bad
 fi
@@ -137,16 +142,26 @@ if [ $rtl -eq 0 ]; then
     fi
     netlist=$out/render_engine.v
 
-    pin=
-    if [ $bad -eq 1 ]; then
+    # With the bit set, the bad copy leaves one channel's OR out, so its four gates keep to their enables.
+    if [ $bad -eq 1 ] && [ "$gates_open" = 1 ]; then
+        dropped=$("$python" "$root/tests/cases/bank_edges_bad/drop_or.py" "$netlist" "$out/render_engine_dropped.v") \
+            || exit 2
+        report "$dropped"
+        read -ra pins <<< "${dropped##* drops }"
+        netlist=$out/render_engine_dropped.v
+    elif [ $bad -eq 1 ]; then
         opened=$("$python" "$root/tests/cases/bank_edges_bad/open_gate.py" "$netlist" "$out/render_engine_open.v") \
             || exit 2
         report "$opened"
-        pin=${opened##* opens }
+        pins=("${opened##* opens }")
         netlist=$out/render_engine_open.v
     fi
     hold=$("$python" "$root/scripts/bank_edges.py" hold "$netlist" 2>> "$out/bank_edges.log") \
         || { tail -1 "$out/bank_edges.log"; exit 2; }
+    if [ -n "$gates_open" ]; then
+        root_gate=$("$python" "$root/scripts/bank_edges.py" root "$netlist" 2>> "$out/bank_edges.log") \
+            || { tail -1 "$out/bank_edges.log"; exit 2; }
+    fi
 
     # cell models (the clock gates are in tb/icg_cells.sv)
     model_options=()
@@ -159,7 +174,17 @@ if [ $rtl -eq 0 ]; then
     echo "$netlist" >> "$out/files.f"
 else
     hold="render_engine.scan_en || !render_engine.core_reset_n"
+    root_gate=render_engine.gated_clk
     echo "bank edges: hold from net core_reset_n" >> "$out/bank_edges.log"
+fi
+
+# the bit is written over the ring by tests/bank_edges/control_bit.sv, and the pins count against the root gate
+bit_options=()
+if [ -n "$gates_open" ]; then
+    echo "$root/tests/bank_edges/control_bit.sv" >> "$out/files.f"
+    bit_options=(-D "BANK_EDGES_ROOT=($root_gate)" -D "BANK_EDGES_STATE=(render_engine_tb.u_control_bit.state)"
+        +gates_open="$gates_open")
+    report "control bit ${states[$gates_open]}, root gate output $root_gate"
 fi
 echo "$root/tests/bank_edges/edge_checker.sv" >> "$out/files.f"
 report "hold is ($hold)"
@@ -170,7 +195,7 @@ simulate() {
     local name=$1
     shift
     timeout "$seconds" poppy sim --threads "$threads" --build-threads "$threads" --timescale "$timescale" --top "$top" \
-        -f "$out/files.f" -D "BANK_EDGES_HOLD=($hold)" "${plusargs[@]}" +period_ns="$period" \
+        -f "$out/files.f" -D "BANK_EDGES_HOLD=($hold)" "${bit_options[@]}" "${plusargs[@]}" +period_ns="$period" \
         --status "$out/$name.status" --status-ended "$@" > "$out/$name.log" 2>&1 || true
 }
 
@@ -192,8 +217,14 @@ if window=$("$python" scripts/bank_edges.py windows "$out/workload.log" "$out/wo
 fi
 
 expect=()
-if [ $bad -eq 1 ]; then
-    expect=(--expect-pin "$pin")
+if [ -n "$gates_open" ]; then
+    expect=(--state "${states[$gates_open]}")
+fi
+for pin in "${pins[@]}"; do
+    expect+=(--expect-pin "$pin")
+done
+if [ $bad -eq 1 ] && [ "$gates_open" = 1 ]; then
+    expect+=(--expect-kind blocked)
 fi
 verdict=0
 "$python" scripts/bank_edges.py judge "${runs[@]}" --summary "$out/summary.txt" "${expect[@]}" || verdict=$?

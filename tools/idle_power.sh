@@ -13,6 +13,7 @@ sdc=constraints/func.sdc
 design=design.json
 threads=4
 bad=0
+gates_open=
 python=${PYTHON:-python3}
 platform=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}
 
@@ -26,11 +27,16 @@ while [ $# -gt 0 ]; do
         --design) design=$2; shift 2 ;;
         --threads) threads=$2; shift 2 ;;
         --bad) bad=1; shift ;;
+        --gates-open) gates_open=$2; shift 2 ;;
         *) echo "usage: $0 [--def FILE.def] [--spef FILE.spef] [--netlist FILE.v] [--out DIR] [--sdc FILE.sdc] [--design FILE.json]" \
-                "[--threads N] [--bad]" >&2
+                "[--threads N] [--gates-open 0|1] [--bad]" >&2
            exit 2 ;;
     esac
 done
+case $gates_open in
+    ''|0|1) ;;
+    *) echo "idle power: --gates-open takes 0 or 1" >&2; exit 2 ;;
+esac
 for command in laypnr gatesyn poppy "$python"; do
     command -v "$command" >/dev/null || { echo "idle power: $command is not on PATH" >&2; exit 2; }
 done
@@ -41,6 +47,10 @@ done
 # output folder after the layout stage, such as build/power/place
 if [ -z "$out" ]; then
     out=$root/build/power/$(basename "$(dirname "$(realpath "$def")")")
+fi
+states=(clear set)
+if [ -n "$gates_open" ]; then
+    out=$out/${states[$gates_open]}
 fi
 if [ $bad -eq 1 ]; then
     out=$out/bad
@@ -101,12 +111,19 @@ lap "cell models"
 # The bench reads its cases from the repository root, and runs at the core period of the design description.
 cd "$root"
 period=$("$python" -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design") || exit 2
+
+# the control bit of release 1.5, written over the ring by the bench's own tasks
+bit_options=()
+if [ -n "$gates_open" ]; then
+    bit_options=(tests/bank_edges/control_bit.sv +gates_open="$gates_open")
+fi
 simulate() {
     local name=$1
     shift
     poppy sim --threads "$threads" --build-threads "$threads" --timescale 1ns/1ps --top render_engine_tb \
         tb/render_engine_tb.sv tb/icg_cells.sv "$out/cells.v" macros/fakeram_256x128.sv macros/fakeregfile_128x64.sv \
-        "$netlist" +test=workload +period_ns="$period" --status "$out/$name.status" --status-ended "$@" > "$out/$name.log" 2>&1
+        "$netlist" "${bit_options[@]}" +test=workload +period_ns="$period" --status "$out/$name.status" --status-ended \
+        "$@" > "$out/$name.log" 2>&1
 }
 ended() {
     sed -n 2p "$out/$1.status" 2>/dev/null
@@ -150,8 +167,11 @@ lap "power"
 
 verdict=0
 expect=()
+if [ -n "$gates_open" ]; then
+    expect=(--control-log "$out/idle.log" --state "${states[$gates_open]}")
+fi
 if [ $bad -eq 1 ]; then
-    expect=(--expect-over)
+    expect+=(--expect-over)
 fi
 "$python" scripts/idle_power.py judge --windows $windows --activity "$out/load.saif" "$out/idle.saif" \
     --annotation "$out/load_annotation.txt" "$out/idle_annotation.txt" \
