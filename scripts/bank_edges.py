@@ -8,13 +8,21 @@ from pathlib import Path
 
 REGFILES = 16
 PINS = ("rclk", "wclk")
-KINDS = ("missed", "stray", "unknown")
-FAULT_WORDS = {"missed": "accesses without an edge", "stray": "edges without an access", "unknown": "unknown edges"}
+KINDS = ("missed", "stray", "unknown", "blocked")
+FAULT_WORDS = {"missed": "accesses without an edge", "stray": "edges without an access", "unknown": "unknown edges",
+               "blocked": "root gate edges without an edge"}
+STATES = {"clear": 0, "set": 1}
 WHOLE = re.compile(r"^bank edges: (?P<pin>\S+): (?P<accesses>\d+) accesses, (?P<edges>\d+) edges, (?P<held>\d+) held, "
                    r"(?P<missed>\d+) missed, (?P<stray>\d+) stray, (?P<unknown>\d+) unknown, (?P<cycles>\d+) cycles, "
                    r"(?P<hold>\d+) on hold$")
 WINDOW = re.compile(r"^bank edges window: (?P<pin>\S+): (?P<cycles>\d+) cycles, (?P<accesses>\d+) accesses, "
                     r"(?P<edges>\d+) edges, (?P<hold>\d+) on hold, from (?P<from>\d+) ps to (?P<to>\d+) ps$")
+BIT = re.compile(r"^bank edges bit: (?P<pin>\S+): cycles (?P<set>\d+) set, (?P<clear>\d+) clear, (?P<changing>\d+) "
+                 r"changing, (?P<closed_set>\d+) closed set, (?P<closed_clear>\d+) closed clear, (?P<root>\d+) root "
+                 r"edges, (?P<passed>\d+) passed, (?P<blocked>\d+) blocked, window (?P<window_set>\d+) set, "
+                 r"(?P<window_clear>\d+) clear$")
+CONTROL = re.compile(r"^control bit: (?P<own>\d+) own writes, (?P<bench>\d+) by the bench, (?P<aborted>\d+) aborted, "
+                     r"bit (?P<bit>[01xz]) since (?P<since>\d+) ps$")
 CHECKER_ERROR = re.compile(r"^ERROR: .*: bank edges: ")
 PIN_NAME = re.compile(r"^[^.]+\.[^.]+\.(?P<macro>.*g_bank\[(?P<bank>\d+)\].*)\.(?P<pin>rclk|wclk)$")
 
@@ -36,6 +44,19 @@ def connections(pins):
 
 def reference(net):
     return f"render_engine.{net} " if net.startswith("\\") else f"render_engine.{net}"
+
+
+def find_root(netlist_path):
+    # the root clock gate's output, against which the pins count while the control bit is set
+    text = Path(netlist_path).read_text()
+    gates = [(cell, connections(pins)) for cell, name, pins in instances(text) if name == "u_root_gate.u_icg"]
+    if len(gates) != 1:
+        raise Unreadable(f"{netlist_path}: {len(gates)} instances u_root_gate.u_icg")
+    cell, pins = gates[0]
+    net = pins.get("GCLK", "")
+    if not net or net.startswith("1'b"):
+        raise Unreadable(f"{netlist_path}: u_root_gate.u_icg ({cell}) has no net on GCLK")
+    return reference(net), f"{cell} u_root_gate.u_icg, GCLK on net {net}"
 
 
 def find_hold(netlist_path):
@@ -110,15 +131,15 @@ def run_problems(lines, log_path, status_path):
 
 
 def pin_counts(lines, log_path):
-    # the checker's lines of the whole run and of the load window, by pin
-    counts = ({}, {})
+    # the checker's lines of the whole run, of the load window and of the control bit, by pin
+    counts = ({}, {}, {})
     for line in lines:
         if not line.startswith("bank edges"):
             continue
-        matches = [pattern.match(line) for pattern in (WHOLE, WINDOW)]
+        matches = [pattern.match(line) for pattern in (WHOLE, WINDOW, BIT)]
         if not any(matches):
             raise Unreadable(f"{log_path}: unread line '{line}'")
-        index = 0 if matches[0] else 1
+        index = [bool(match) for match in matches].index(True)
         match = matches[index]
         name = PIN_NAME.match(match["pin"])
         if not name:
@@ -131,6 +152,51 @@ def pin_counts(lines, log_path):
         row["port"] = name["pin"]
         counts[index][key] = row
     return counts
+
+
+def control_line(lines, log_path):
+    found = [match for match in map(CONTROL.match, lines) if match]
+    if len(found) != 1:
+        raise Unreadable(f"{log_path}: {len(found)} final counts of the control bit, expected one")
+    return found[0]
+
+
+def whole_run(bits):
+    return {pin: {field: value for field, value in row.items() if not field.startswith("window_")}
+            for pin, row in bits.items()}
+
+
+def bit_problems(bits, whole, window, span, state, control):
+    # every pin counted in the run's state through the load window and into the idle cycles behind it
+    name = "set" if state else "clear"
+    problems = []
+    if sorted(bits) != sorted(whole):
+        problems.append(f"{len(bits)} pins with counts of the control bit, {len(whole)} in the whole run")
+    if control["bit"] != str(state):
+        problems.append(f"the control bit ends the run at {control['bit']}, the run needs it {name}")
+    elif int(control["since"]) > span[0]:
+        problems.append(f"the control bit is {name} only from {control['since']} ps, after the load window's start "
+                        f"at {span[0]} ps")
+    for pin, row in sorted(bits.items(), key=bank_order):
+        cycles = window.get(pin, {}).get("cycles", 0)
+        if row[f"window_{name}"] != cycles or not cycles:
+            problems.append(f"{pin}: {row[f'window_{name}']} of {cycles} load window cycles with the bit {name}")
+        if not row[f"closed_{name}"]:
+            problems.append(f"{pin}: no cycle with the root gate closed and the bit {name}")
+        if state and not row["root"]:
+            problems.append(f"{pin}: no edge of the root gate with the bit set")
+    return problems
+
+
+def bit_table(bits, control):
+    lines = [f"control bit: CONTROL written {control['bench']} times by the bench and {control['own']} by the check, "
+             f"{control['aborted']} answered aborted, bit {control['bit']} from {int(control['since']) / 1000:.3f} ns",
+             f"{'pin':<44}{'set':>8}{'clear':>8}{'changing':>10}{'closed set':>12}{'closed clear':>14}"
+             f"{'root edges':>12}{'passed':>8}{'blocked':>9}"]
+    for pin, row in sorted(bits.items(), key=bank_order):
+        lines.append(f"{pin:<44}{row['set']:>8}{row['clear']:>8}{row['changing']:>10}{row['closed_set']:>12}"
+                     f"{row['closed_clear']:>14}{row['root']:>12}{row['passed']:>8}{row['blocked']:>9}")
+    return "\n".join(lines)
 
 
 def bank_order(item):
@@ -211,9 +277,11 @@ def judge(arguments):
     failures = []
     first = log_lines(arguments.workload)
     failures += run_problems(first, arguments.workload, arguments.workload_status)
-    whole, _ = pin_counts(first, arguments.workload)
+    whole, _, _ = pin_counts(first, arguments.workload)
     span = (0, 0)
     window = {}
+    bits = {}
+    control = None
     try:
         span = load_window(first, arguments.workload)
     except Unreadable as error:
@@ -228,23 +296,34 @@ def judge(arguments):
                 failures.append("the window's run has another load window than the workload run")
         except Unreadable as error:
             failures.append(str(error))
-        counted, window = pin_counts(second, arguments.window)
+        counted, window, bits = pin_counts(second, arguments.window)
         if counted != whole:
             failures.append("the two runs of the workload counted differently")
+        if arguments.state is not None and whole_run(pin_counts(first, arguments.workload)[2]) != whole_run(bits):
+            failures.append("the two runs counted the control bit differently")
     else:
         failures.append("the load window was not run")
     failures += count_problems(whole, window, span, bool(arguments.window))
+    if arguments.state is not None:
+        try:
+            control = control_line(second if arguments.window else first, arguments.window or arguments.workload)
+            failures += bit_problems(bits, whole, window, span, STATES[arguments.state], control)
+        except Unreadable as error:
+            failures.append(str(error))
 
     faulty = {}
     for pin, row in sorted(whole.items(), key=bank_order):
         for kind in KINDS:
-            if row[kind]:
-                faulty.setdefault(pin, []).append(f"{row[kind]} {FAULT_WORDS[kind]}")
+            count = bits.get(pin, {}).get(kind, 0) if kind == "blocked" else row[kind]
+            if count:
+                faulty.setdefault(pin, []).append(f"{count} {FAULT_WORDS[kind]}")
     reported = sum(1 for line in first if CHECKER_ERROR.match(line))
     if bool(reported) != bool(faulty):
         failures.append(f"{reported} fault messages of the checker against {len(faulty)} pins with faults")
 
     text = tables(whole, window, span)
+    if control:
+        text += "\n\n" + bit_table(bits, control)
     print(text)
     if arguments.summary:
         Path(arguments.summary).write_text(text + "\n")
@@ -254,16 +333,18 @@ def judge(arguments):
         print(f"bank edges: {failure}")
 
     if arguments.expect_pin:
-        # the bad case passes only on edges without an access at the opened pin and on nothing else
+        # the bad case passes only on one kind of fault at the expected pins and on nothing else
+        expected = sorted(arguments.expect_pin)
+        words = FAULT_WORDS[arguments.expect_kind]
+        shown = ", ".join(expected)
         if failures:
-            print("bank edges: the run with the open gate failed for another reason, so the check is not shown to "
-                  "catch it")
+            print("bank edges: the bad copy's run failed for another reason, so the check is not shown to catch it")
             return 2
-        found = faulty.get(arguments.expect_pin, [])
-        if list(faulty) == [arguments.expect_pin] and len(found) == 1 and found[0].endswith(FAULT_WORDS["stray"]):
-            print(f"bank edges: the open gate is caught at {arguments.expect_pin} as it must")
+        if sorted(faulty) == expected and all(len(faulty[pin]) == 1 and faulty[pin][0].endswith(words)
+                                              for pin in expected):
+            print(f"bank edges: the bad copy is caught at {shown}, on {words} alone, as it must")
             return 0
-        print(f"bank edges: the open gate at {arguments.expect_pin} was not caught alone")
+        print(f"bank edges: the bad copy was not caught at {shown} alone on {words}")
         return 1
     verdict = "fail" if failures or faulty else "pass"
     print(f"bank edges: {verdict}")
@@ -275,6 +356,8 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
     hold = commands.add_parser("hold", help="print the hold as an expression over the nets of a netlist")
     hold.add_argument("netlist")
+    root = commands.add_parser("root", help="print the root clock gate's output net of a netlist")
+    root.add_argument("netlist")
     load = commands.add_parser("windows", help="check a workload run and print its load window in ps")
     load.add_argument("log")
     load.add_argument("status")
@@ -284,13 +367,20 @@ def main():
     checks.add_argument("--window", help="log of the run with the load window")
     checks.add_argument("--window-status")
     checks.add_argument("--summary")
-    checks.add_argument("--expect-pin", help="the one pin that must fail, on edges without an access")
+    checks.add_argument("--expect-pin", action="append", help="a pin that must fail, given once for each")
+    checks.add_argument("--expect-kind", choices=KINDS, default="stray", help="the one fault the pins must show")
+    checks.add_argument("--state", choices=sorted(STATES), help="the control bit's state that the run must hold")
     arguments = parser.parse_args()
 
     try:
         if arguments.command == "hold":
             expression, source = find_hold(arguments.netlist)
             print(f"bank edges: hold from {source}", file=sys.stderr)
+            print(expression)
+            return 0
+        if arguments.command == "root":
+            expression, source = find_root(arguments.netlist)
+            print(f"bank edges: root gate {source}", file=sys.stderr)
             print(expression)
             return 0
         if arguments.command == "windows":

@@ -10,6 +10,8 @@ from pathlib import Path
 FIGURES = ("load_start_ns", "load_end_ns", "idle_start_ns", "idle_end_ns")
 GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total")
 TIME_UNITS = {"fs": 1e-3, "ps": 1.0, "ns": 1e3, "us": 1e6}
+STATES = {"clear": "0", "set": "1"}
+CONTROL = re.compile(r"^control bit: (\d+) own writes, (\d+) by the bench, (\d+) aborted, bit ([01xz]) since (\d+) ps$")
 
 
 class Unreadable(Exception):
@@ -103,10 +105,31 @@ def cell_power(report_path):
     return power
 
 
+def control_bit(log_path, state, load_start):
+    # the bit must hold the run's state from before the load window to the end of the run
+    found = [match for match in map(CONTROL.match, Path(log_path).read_text(errors="replace").splitlines()) if match]
+    if len(found) != 1:
+        raise Unreadable(f"{log_path}: {len(found)} final counts of the control bit, expected one")
+    bit, since = found[0][4], int(found[0][5])
+    line = (f"control bit {bit} from {since / 1000:.3f} ns, CONTROL written {found[0][2]} times by the bench and "
+            f"{found[0][1]} by the check")
+    if bit != STATES[state]:
+        return line, [f"the control bit ends the run at {bit}, the run needs it {state}"]
+    if since > load_start:
+        return line, [f"the control bit is {state} only from {since} ps, after the load window's start"]
+    return line, []
+
+
 def judge(arguments):
     windows = {"load": arguments.windows[0:2], "idle": arguments.windows[2:4]}
     rows = {}
     failures = []
+    bit_line = None
+    if arguments.state:
+        if not arguments.control_log:
+            raise Unreadable("--state needs --control-log")
+        bit_line, problems = control_bit(arguments.control_log, arguments.state, windows["load"][0])
+        failures += problems
     for index, name in enumerate(("load", "idle")):
         start, end = windows[name]
         duration = activity_duration(arguments.activity[index])
@@ -130,6 +153,8 @@ def judge(arguments):
         lines.append(f"{name:<7}{start / 1000:>12.3f}{end / 1000:>12.3f}{power['Sequential'] * 1e3:>12.3f}"
                      f"{power['Combinational'] * 1e3:>15.3f}{power['Clock'] * 1e3:>9.3f}{power['cells'] * 1e3:>10.3f}"
                      f"{power['Macro'] * 1e3:>11.3f}{f'{annotated}/{pins} {100.0 * annotated / pins:.1f}%':>21}")
+    if bit_line:
+        lines.append(bit_line)
     lines.append(f"idle over load: {ratio:.2f}% of standard-cell power, limit {arguments.limit:g}%")
     if over:
         failures.append(f"idle power is {ratio:.2f}% of load power, over {arguments.limit:g}%")
@@ -167,6 +192,8 @@ def main():
     checks.add_argument("--annotated", type=float, default=90.0, help="least percent of pins with activity")
     checks.add_argument("--summary")
     checks.add_argument("--expect-over", action="store_true")
+    checks.add_argument("--control-log", help="log of a run with the control bit's final count")
+    checks.add_argument("--state", choices=sorted(STATES), help="the control bit's state that the run must hold")
     arguments = parser.parse_args()
 
     try:

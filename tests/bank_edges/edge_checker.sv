@@ -5,6 +5,10 @@ module edge_checker #(
     input logic clk,
     input logic hold,
     input logic pin,
+`ifdef BANK_EDGES_ROOT
+    input logic root,
+    input logic state,
+`endif
     input logic enable
 );
 
@@ -37,6 +41,22 @@ module edge_checker #(
     int window_accesses;
     int window_edges;
     int window_hold_cycles;
+
+`ifdef BANK_EDGES_ROOT
+    // cycles by the state of the control bit, and the root gate's edges while it is set
+    int set_cycles;
+    int clear_cycles;
+    int changing_cycles;
+    int closed_set;
+    int closed_clear;
+    int root_edges;
+    int passed;
+    int blocked;
+    int window_set;
+    int window_clear;
+    longint root_ps;
+    logic   rise_state;
+`endif
 
     // last rise of the core clock
     bit     risen;
@@ -71,6 +91,16 @@ module edge_checker #(
         name = {path.substr(0, last - 1), ".", PIN};
         windowed = $value$plusargs("bank_edges_from_ps=%d", from_ps) && $value$plusargs("bank_edges_to_ps=%d", to_ps);
     end
+
+`ifdef BANK_EDGES_ROOT
+    initial begin
+        root_ps = -1;
+    end
+
+    always @(posedge root) begin
+        root_ps = now_ps();
+    end
+`endif
 
     always @(posedge pin) begin
         pending.push_back('{at_ps: now_ps(), value: pin, hold: hold});
@@ -114,6 +144,50 @@ module edge_checker #(
             fault(stray, $sformatf("%0d edges at %s", at_rise, at(rise_ps)));
         end
 
+`ifdef BANK_EDGES_ROOT
+        // With the bit set the pin follows the root gate's output, edge for edge. While a write changes the bit,
+        // either rule holds, so an edge is taken only at an edge of the root gate.
+        if (rise_state !== 1'b0) begin
+            if (rise_state === 1'b1) begin
+                set_cycles++;
+                window_set += int'(in_window);
+            end else begin
+                changing_cycles++;
+            end
+            if (root_ps == rise_ps) begin
+                if (rise_state === 1'b1) begin
+                    root_edges++;
+                    if (at_rise == 0) begin
+                        fault(blocked, $sformatf("no edge at the root gate's edge at %s", at(rise_ps)));
+                    end else begin
+                        passed++;
+                    end
+                end
+            end else begin
+                closed_set += int'(rise_state === 1'b1);
+                if (at_rise > 0) begin
+                    fault(stray, $sformatf("edge at %s with the root gate closed", at(rise_ps)));
+                end
+            end
+            if (rise_enable === 1'b1) begin
+                accesses++;
+                window_accesses += int'(in_window);
+                if (at_rise == 0) begin
+                    fault(missed, $sformatf("access without an edge at %s", at(rise_ps)));
+                end else if (unknown_at_rise) begin
+                    fault(unknown, $sformatf("access at %s with an unknown clock", at(rise_ps)));
+                end
+            end else if (at_rise > 0 && (rise_enable !== 1'b0 || unknown_at_rise)) begin
+                fault(unknown, $sformatf("edge at %s with enable %b and clock %b", at(rise_ps), rise_enable,
+                                         unknown_at_rise ? 1'bx : 1'b1));
+            end
+            return;
+        end
+        clear_cycles++;
+        window_clear += int'(in_window);
+        closed_clear += int'(root_ps != rise_ps);
+`endif
+
         if (rise_enable === 1'b1) begin
             accesses++;
             window_accesses += int'(in_window);
@@ -139,6 +213,9 @@ module edge_checker #(
         rise_ps     = now_ps();
         rise_enable = enable;
         rise_hold   = hold;
+`ifdef BANK_EDGES_ROOT
+        rise_state  = state;
+`endif
     end
 
     always @(negedge clk) begin
@@ -156,17 +233,28 @@ module edge_checker #(
                                window_edges, window_hold_cycles);
             $display("bank edges window: %s: %s, from %0d ps to %0d ps", name, counts, from_ps, to_ps);
         end
+`ifdef BANK_EDGES_ROOT
+        counts = $sformatf("%0d set, %0d clear, %0d changing, %0d closed set, %0d closed clear", set_cycles,
+                           clear_cycles, changing_cycles, closed_set, closed_clear);
+        $display("bank edges bit: %s: cycles %s, %0d root edges, %0d passed, %0d blocked, window %0d set, %0d clear",
+                 name, counts, root_edges, passed, blocked, window_set, window_clear);
+`endif
     end
 
 endmodule
 
-// The run defines BANK_EDGES_HOLD, because the hold's nets differ between the RTL and each netlist.
+// The run defines BANK_EDGES_HOLD, because the hold's nets differ between the RTL and each netlist. Runs with the
+// control bit also define the root gate's output and the bit's state (BANK_EDGES_ROOT, BANK_EDGES_STATE).
 bind fakeregfile_128x64 edge_checker #(
     .PIN ("rclk")
 ) u_read_edges (
     .clk    (render_engine.clk),
     .hold   (`BANK_EDGES_HOLD),
     .pin    (rclk),
+`ifdef BANK_EDGES_ROOT
+    .root   (`BANK_EDGES_ROOT),
+    .state  (`BANK_EDGES_STATE),
+`endif
     .enable (ren_in)
 );
 
@@ -176,5 +264,9 @@ bind fakeregfile_128x64 edge_checker #(
     .clk    (render_engine.clk),
     .hold   (`BANK_EDGES_HOLD),
     .pin    (wclk),
+`ifdef BANK_EDGES_ROOT
+    .root   (`BANK_EDGES_ROOT),
+    .state  (`BANK_EDGES_STATE),
+`endif
     .enable (wen_in)
 );
