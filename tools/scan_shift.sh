@@ -5,6 +5,9 @@
 # With --memory, the testbench must carry the memory check. A netlist with the memory hold (held) passes only if
 # no macro enable is seen during shift and core reset and every table word is kept. A netlist without it (unheld)
 # passes only if every chain passes and the memory check fails, with enables seen and table words changed.
+# With --used, the chain trace holds the spare flops that a metal-only change connected on their chains and, given
+# --reference, each chain to the reference netlist's with those flops added, and the testbench must shift every
+# chain at the traced length.
 set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 
@@ -17,6 +20,8 @@ threads=4
 broken=
 chain=3
 memory=
+used=
+reference=
 python=${PYTHON:-python3}
 platform=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}
 
@@ -30,8 +35,11 @@ while [ $# -gt 0 ]; do
         --broken) broken=$2; shift 2 ;;
         --chain) chain=$2; shift 2 ;;
         --memory) memory=$2; shift 2 ;;
+        --used) used=$2; shift 2 ;;
+        --reference) reference=$2; shift 2 ;;
         *) echo "usage: $0 [--db FILE.odb | --netlist FILE.v] [--tb FILE.sv] [--out DIR] [--threads N]" \
-                "[--broken cut|swap] [--chain K] [--memory held|unheld]" >&2; exit 2 ;;
+                "[--broken cut|swap] [--chain K] [--memory held|unheld]" \
+                "[--used USED.tsv [--reference FILE.v]]" >&2; exit 2 ;;
     esac
 done
 case $broken in
@@ -47,6 +55,16 @@ if [ -n "$broken" ] && [ -n "$memory" ]; then
 fi
 if [ -n "$given_netlist" ] && [ -n "$database_given" ]; then
     echo "scan shift: give --db or --netlist, not both" >&2; exit 2
+fi
+trace_options=()
+if [ -n "$used" ]; then
+    [ -f "$used" ] || { echo "scan shift: no list of used spares $used" >&2; exit 2; }
+    trace_options+=(--used "$(cd "$(dirname "$used")" && pwd)/$(basename "$used")")
+fi
+if [ -n "$reference" ]; then
+    [ -n "$used" ] || { echo "scan shift: --reference needs --used" >&2; exit 2; }
+    [ -f "$reference" ] || { echo "scan shift: no reference netlist $reference" >&2; exit 2; }
+    trace_options+=(--reference "$(cd "$(dirname "$reference")" && pwd)/$(basename "$reference")")
 fi
 commands=(gatesyn poppy "$python")
 if [ -z "$given_netlist" ]; then
@@ -118,7 +136,8 @@ lap "cell models"
 
 # chain lengths and parities for the testbench
 trace=0
-"$python" "$root/scripts/scan_chains.py" "$netlist" --plusargs "$out/chains.f" | tee "$out/trace.log" || trace=1
+"$python" "$root/scripts/scan_chains.py" "$netlist" --plusargs "$out/chains.f" "${trace_options[@]}" \
+    | tee "$out/trace.log" || trace=1
 lap "chain trace"
 
 # shift
@@ -129,6 +148,18 @@ poppy sim --threads "$threads" --build-threads "$threads" --timescale 1ns/1ps --
     -f "$out/chains.f" > "$out/sim.log" 2>&1 || simulation=1
 grep -E '^(scan shift|FATAL|ERROR|Error)' "$out/sim.log" || tail -20 "$out/sim.log"
 lap "simulation"
+
+# every chain shifted at the length that the trace gave it
+if [ -n "$used" ] && [ -z "$broken" ]; then
+    for chain in $(seq 0 15); do
+        traced=$(sed -n "s/^+chain_length_$chain=//p" "$out/chains.f")
+        shifted=$(sed -nE "s/^scan shift: chain +$chain +([0-9]+) flops .*/\1/p" "$out/sim.log")
+        if [ -z "$traced" ] || [ "$shifted" != "$traced" ]; then
+            echo "scan shift: chain $chain shifted at '${shifted:-no report}' flops, not the traced '${traced:-none}'"
+            simulation=1
+        fi
+    done
+fi
 step_start=$start
 lap "the whole run"
 
