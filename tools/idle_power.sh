@@ -1,7 +1,5 @@
 #!/usr/bin/env bash
 # standard-cell power of the idle window against the load window of the workload run
-# With --bad, the root clock gate is held open in a copy of the netlist, and the run passes only if
-# the ratio check fails on it.
 set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 

@@ -1,13 +1,5 @@
 #!/usr/bin/env bash
 # scan shift simulation of a placed or routed database, or of a netlist
-# With --broken, one link of chain K (3 unless given) is broken in a copy of the netlist, and the run
-# passes only if the chain trace fails and the testbench fails that chain and no other.
-# With --memory, the testbench must carry the memory check. A netlist with the memory hold (held) passes only if
-# no macro enable is seen during shift and core reset and every table word is kept. A netlist without it (unheld)
-# passes only if every chain passes and the memory check fails, with enables seen and table words changed.
-# With --used, the chain trace holds the spare flops that a metal-only change connected on their chains and, given
-# --reference, each chain to the reference netlist's with those flops added, and the testbench must shift every
-# chain at the traced length.
 set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 
