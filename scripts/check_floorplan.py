@@ -1,8 +1,5 @@
 #!/usr/bin/env python3
-"""Hold a placed render engine to its floorplan and scan targets.
-
-Usage: check_floorplan.py --def PLACED.def --netlist SYNTH.v [--flow-layer LAYER]
-"""
+"""Hold a placed render engine to its floorplan and scan targets."""
 
 import argparse
 import glob
@@ -185,31 +182,81 @@ def check(arguments):
 
     # scan chains
     if arguments.chains:
-        misses += check_chains(components, nets)
+        found, chains = check_chains(components, nets)
+        misses += found
+        if arguments.used:
+            misses += check_used(arguments, chains)
     return misses
 
 
-def check_chains(components, nets):
+def read_used_flops(path):
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    if not lines or lines[0].split("\t")[:3] != ["group", "cell", "type"]:
+        raise ValueError("%s has no header group, cell, type" % path)
+    rows = [line.split("\t") for line in lines[1:]]
+    if any(len(fields) < 3 for fields in rows):
+        raise ValueError("%s holds a line of fewer than three fields" % path)
+    return [fields[1] for fields in rows if fields[2].startswith("SDFH")]
+
+
+def check_used(arguments, chains):
+    misses = []
+    flops = read_used_flops(arguments.used)
+    if not flops:
+        misses.append("no used flop in %s" % arguments.used)
+    position = {name: (index, number) for index, (members, _) in enumerate(chains) for number, name in enumerate(members)}
+    for name in flops:
+        if name not in position:
+            misses.append("used flop %s is on no chain" % name)
+            continue
+        index, number = position[name]
+        print("scan: used flop %s on chain %d, flop %d of %d" % (name, index, number + 1, len(chains[index][0])))
+    print("scan: chain lengths %s" % " ".join(str(len(members)) for members, _ in chains))
+    print("scan: chain parities %s" % " ".join(str(parity) for _, parity in chains))
+    if not arguments.reference:
+        return misses
+
+    _, _, components, _, nets = read_def(arguments.reference)
+    found, before = check_chains(components, nets, quiet=True)
+    if found:
+        misses.append("the reference DEF's chains are not whole: %s" % found[0])
+    used = set(flops)
+    for index, ((members, parity), (old_members, old_parity)) in enumerate(zip(chains, before)):
+        added = sum(name in used for name in members)
+        if [name for name in members if name not in used] != old_members:
+            misses.append("chain %d does not hold the reference chain's %d flops in their order beside the used flops"
+                          % (index, len(old_members)))
+        if len(members) != len(old_members) + added or parity != old_parity ^ (added % 2):
+            misses.append("chain %d has %d flops and parity %d, not %d and %d"
+                          % (index, len(members), parity, len(old_members) + added, old_parity ^ (added % 2)))
+        if added or len(members) != len(old_members):
+            print("scan: chain %d has %d flops against %d in the reference, parity %d against %d"
+                  % (index, len(members), len(old_members), parity, old_parity))
+    return misses
+
+
+def check_chains(components, nets, quiet=False):
     misses = []
     load_of = {}
     for net, connections in nets.items():
         for inst, pin in connections:
             load_of.setdefault((inst, pin), net)
 
-    # the next SI pin or scan output, behind the buffers and inverters that repair puts in
+    # the next SI pin or scan output, behind the buffers and inverters that repair puts in, and the inversion on the way
     def next_stage(net):
-        frontier = [net]
+        frontier = [(net, 0)]
         for depth in range(16):
             following = []
-            for current in frontier:
+            for current, inverted in frontier:
                 for inst, pin in nets.get(current, []):
                     if inst == "PIN" and pin.replace("\\", "").startswith("scan_out"):
-                        return ("end", pin.replace("\\", ""))
+                        return ("end", pin.replace("\\", ""), inverted)
                     if pin == "SI":
-                        return ("flop", inst)
+                        return ("flop", inst, inverted)
                     master = components.get(inst, ("",))[0]
                     if pin == "A" and master.startswith(("BUF", "INV", "HB")) and (inst, "Y") in load_of:
-                        following.append(load_of[(inst, "Y")])
+                        following.append((load_of[(inst, "Y")], inverted ^ master.startswith("INV")))
             frontier = following
         return None
 
@@ -226,16 +273,19 @@ def check_chains(components, nets):
 
     scan_flops = {name for name, entry in components.items() if entry[0].startswith("SDFH")}
     stitched = set()
+    chains = []
     for chain in range(CHAINS):
         start = "scan_in[%d]" % chain
         net = next((n for n, c in nets.items() if ("PIN", start) in [(i, p.replace("\\", "")) for i, p in c]), None)
-        length = 0
+        members = []
+        parity = 0
         while net is not None:
             found = next_stage(net)
             if found is None:
-                misses.append("chain %d breaks after %d flops" % (chain, length))
+                misses.append("chain %d breaks after %d flops" % (chain, len(members)))
                 break
-            kind, name = found
+            kind, name, inverted = found
+            parity ^= inverted
             if kind == "end":
                 if name != "scan_out[%d]" % chain:
                     misses.append("chain %d ends at %s" % (chain, name))
@@ -244,17 +294,20 @@ def check_chains(components, nets):
                 misses.append("chain %d loops at %s" % (chain, name))
                 break
             stitched.add(name)
-            length += 1
+            members.append(name)
+            parity ^= 1
             net = load_of.get((name, "QN"))
-        if not length:
+        if not members:
             misses.append("chain %d is empty" % chain)
+        chains.append((members, parity))
     spares = {name for name in scan_flops - stitched if tie_marked(name)}
     if scan_flops - stitched - spares:
         misses.append("%d scan flops are on no chain" % len(scan_flops - stitched - spares))
-    print("scan: %d flops on %d chains" % (len(stitched), CHAINS))
-    if spares:
-        print("scan: %d spare flops skipped by the tie mark" % len(spares))
-    return misses
+    if not quiet:
+        print("scan: %d flops on %d chains" % (len(stitched), CHAINS))
+        if spares:
+            print("scan: %d spare flops skipped by the tie mark" % len(spares))
+    return misses, chains
 
 
 def main():
@@ -264,7 +317,11 @@ def main():
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"))
     parser.add_argument("--flow-layer", help="the flow's top routing layer, such as M7")
     parser.add_argument("--chains", action="store_true", help="also trace the scan chains")
+    parser.add_argument("--used", help="list of the spares that a metal-only change connected")
+    parser.add_argument("--reference", help="DEF before the change, whose chains must be kept")
     arguments = parser.parse_args()
+    if (arguments.used and not arguments.chains) or (arguments.reference and not arguments.used):
+        parser.error("--used needs --chains, and --reference needs --used")
 
     try:
         misses = check(arguments)

@@ -1,17 +1,12 @@
 #!/usr/bin/env python3
-"""Check the spare groups of the render engine against their planned places.
-
-Usage: check_spares.py --def FINAL.def --netlist FINAL.v --dont-touch LIST --places PLACES.tsv
-       check_spares.py --planned --def RELEASED.def --places PLACES.tsv
-
-Exit code 1 on any miss, and on any file that cannot be read.
-"""
+"""Check the spare groups of the render engine against their planned places."""
 
 import argparse
 import glob
 import os
 import re
 import sys
+from collections import Counter
 
 MIX = {
     "INVx2": 2, "BUFx4f": 2, "NAND2x1": 2, "NOR2x1": 2, "AND2x2": 1, "OR2x2": 1,
@@ -29,6 +24,7 @@ SCAN_OUT = "scan_out["
 PHYSICAL = ("FILLER", "DECAP", "TAPCELL")
 REACH = 20.0
 KINDS = ("square", "channel")
+USED_HEADER = ["group", "cell", "type", "term", "pins"]
 SPARE_NAME = re.compile(r"^spare_([^_]+)_([^_]+)_(\d+)$")
 
 
@@ -260,6 +256,30 @@ def read_places(path):
     return groups
 
 
+def read_used(path):
+    used = {}
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    if not lines or lines[0].split("\t") != USED_HEADER:
+        raise CannotCheck("%s has no header %s" % (path, ", ".join(USED_HEADER)))
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        match = SPARE_NAME.match(fields[1]) if len(fields) == 5 else None
+        pins = [item.partition("=") for item in fields[4].split()] if match else []
+        if not match or match.group(1) != fields[0] or match.group(2) != fields[2] or fields[1] in used \
+                or not pins or any(not pin or not net or not equals for pin, equals, net in pins):
+            raise CannotCheck("cannot read line %d of %s: %s" % (number, path, line))
+        connected = {}
+        for pin, _, net in pins:
+            if pin in connected:
+                raise CannotCheck("line %d of %s lists pin %s twice" % (number, path, pin))
+            connected[pin] = plain(net)
+        used[fields[1]] = (fields[0], fields[2], fields[3], connected)
+    if not used:
+        raise CannotCheck("no used spares in %s" % path)
+    return used
+
+
 def spare_cells(view):
     spares = {}
     misses = []
@@ -297,7 +317,7 @@ def check_mix(spares, view, planned):
     return groups, misses
 
 
-def check_ties(spares, view, lefs):
+def check_ties(spares, view, lefs, used=()):
     misses = []
     members = {}
     for name, (group, _, _) in spares.items():
@@ -324,7 +344,9 @@ def check_ties(spares, view, lefs):
             misses.append("tie: no net %s in the %s" % (tie_net, view.label))
             continue
         for inst, pin in sorted(set(view.connections[tie_net]) - wanted):
-            if inst in ("PIN", "ASSIGN"):
+            if inst in used:
+                misses.append("tie: used spare %s %s is still on %s (%s)" % (inst, pin, tie_net, view.label))
+            elif inst in ("PIN", "ASSIGN"):
                 misses.append("tie: %s reaches %s %s outside its group (%s)" % (tie_net, inst.lower(), pin, view.label))
             elif pin in lefs[view.masters[inst]].outputs:
                 misses.append("tie: %s is also driven by %s %s (%s)" % (tie_net, inst, pin, view.label))
@@ -343,6 +365,32 @@ def check_open(spares, view, lefs):
             net = view.net_of.get((name, pin))
             if net is not None:
                 misses.append("open: %s %s drives net %s (%s)" % (name, pin, net, view.label))
+    return misses
+
+
+def check_used(used, spares, view, lefs):
+    misses = ["used: %s %s is on two nets, %s and %s (%s)" % (inst, pin, first, second, view.label)
+              for inst, pin, first, second in view.doubles if inst in used]
+    pins_of = {}
+    for (inst, pin), net in view.net_of.items():
+        if inst in used:
+            pins_of.setdefault(inst, {})[pin] = net
+    for name, (_, _, _, listed) in sorted(used.items()):
+        if name not in spares:
+            misses.append("used: %s of the list is no spare in the %s" % (name, view.label))
+            continue
+        cell = lefs[view.masters[name]]
+        if view.label == "DEF":
+            for pin in sorted(set(listed) - set(cell.inputs) - set(cell.outputs)):
+                misses.append("used: %s has no pin %s, which the list connects" % (name, pin))
+            for pin in sorted(set(cell.inputs) - set(listed)):
+                misses.append("used: %s input %s is not in the list" % (name, pin))
+        connected = pins_of.get(name, {})
+        for pin in sorted(set(connected) | set(listed)):
+            if connected.get(pin) != listed.get(pin):
+                misses.append("used: %s %s is %s, not %s as listed (%s)" % (
+                    name, pin, "on " + connected[pin] if pin in connected else "open",
+                    "on " + listed[pin] if pin in listed else "open", view.label))
     return misses
 
 
@@ -432,10 +480,11 @@ def check_scan_and_clock(spares, view, def_clock_nets):
     return misses, line
 
 
-def check_dont_touch(spares, path):
+def check_dont_touch(spares, path, used=()):
     with open(path) as handle:
         marked = {plain(line) for line in handle if line.strip()}
-    misses = ["dont_touch: %s is not dont_touch" % name for name in sorted(set(spares) - marked)]
+    misses = ["dont_touch: %s%s is not dont_touch" % ("used spare " if name in used else "", name)
+              for name in sorted(set(spares) - marked)]
     return misses, len(set(spares) & marked)
 
 
@@ -485,6 +534,7 @@ def check_final(arguments, lefs):
     misses = []
     scan_lines = []
     planned = read_places(arguments.places)
+    used = read_used(arguments.used) if arguments.used else {}
     view, places = read_def(arguments.def_file, lefs)
     netlist = read_netlist(arguments.netlist, lefs)
 
@@ -503,18 +553,22 @@ def check_final(arguments, lefs):
         if netlist.masters[name] != view.masters[name]:
             misses.append("mix: %s is %s in the netlist, %s in the DEF" % (name, netlist.masters[name], view.masters[name]))
 
-    # ties, open outputs, scan and clock
+    # used spares as listed, the others tied with open outputs, off scan and clock
     for current, cells in ((view, spares), (netlist, netlist_spares)):
-        misses += check_ties(cells, current, lefs)
-        misses += check_open(cells, current, lefs)
+        unused = {name: cell for name, cell in cells.items() if name not in used}
+        if used:
+            misses += check_used(used, cells, current, lefs)
+        misses += check_ties(unused, current, lefs, used)
+        misses += check_open(unused, current, lefs)
     for current, cells, clock_nets in ((view, spares, view.clock_nets),
                                        (netlist, netlist_spares, view.clock_nets & set(netlist.connections))):
-        found, line = check_scan_and_clock(cells, current, clock_nets)
+        unused = {name: cell for name, cell in cells.items() if name not in used}
+        found, line = check_scan_and_clock(unused, current, clock_nets)
         misses += found
         scan_lines.append(line)
 
     # dont_touch
-    found, marked = check_dont_touch(spares, arguments.dont_touch)
+    found, marked = check_dont_touch(spares, arguments.dont_touch, used)
     misses += found
 
     # reach from the mean of each group's cell centres
@@ -529,6 +583,12 @@ def check_final(arguments, lefs):
         len(groups), len(planned), sum(kind == "square" for kind, _, _ in planned.values()),
         sum(kind == "channel" for kind, _, _ in planned.values()))]
     lines.append("spare cells: %d, area %.3f um2, %d dont_touch" % (len(spares), area, marked))
+    if used:
+        lines.append("used spares: %d in %d groups (%s), %d pins as listed"
+                     % (len(used), len({group for group, _, _, _ in used.values()}),
+                        ", ".join("%d %s" % (count, kind) for kind, count in sorted(
+                            Counter(kind for _, kind, _, _ in used.values()).items())),
+                        sum(len(pins) for _, _, _, pins in used.values())))
     if offsets:
         lines.append("centres: farthest %.2f um from its planned place (group %s)" % max(offsets))
     lines += scan_lines + [summary]
@@ -553,10 +613,13 @@ def main():
     parser.add_argument("--netlist")
     parser.add_argument("--dont-touch", help="names of the dont_touch instances, one a line")
     parser.add_argument("--planned", action="store_true", help="reach from the planned places alone")
+    parser.add_argument("--used", help="the spares that a metal-only change connected, with their pins and nets")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"))
     arguments = parser.parse_args()
     if not arguments.planned and not (arguments.netlist and arguments.dont_touch):
         parser.error("--netlist and --dont-touch are needed unless --planned")
+    if arguments.planned and arguments.used:
+        parser.error("--used needs the final files, not --planned")
 
     try:
         lefs = read_lefs(arguments.platform)

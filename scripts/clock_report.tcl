@@ -169,6 +169,26 @@ foreach clock {clk ring_clk} {
         }
     }
     say [format "  %d port registers, farthest %.1f ps from the mean: %s" $count $worst $worst_name]
+
+    # register clock pins of the leaves named in SINK_NETS
+    if {[info exists ::env(SINK_NETS)]} {
+        foreach net_name $::env(SINK_NETS) {
+            set net [get_nets -quiet $net_name]
+            if {![llength $net]} {
+                error "clock report: no net $net_name"
+            }
+            set sinks {}
+            foreach pin [get_pins -of_objects $net] {
+                if {[dict exists $all_times(slow) [get_full_name $pin]]} {
+                    lappend sinks [get_full_name $pin]
+                }
+            }
+            foreach sink [lsort $sinks] {
+                say [format "  sink %s %s slow %.1f fast %.1f" $net_name $sink \
+                    [dict get $all_times(slow) $sink] [dict get $all_times(fast) $sink]]
+            }
+        }
+    }
 }
 close $report
 if {$failures} {

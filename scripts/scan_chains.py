@@ -1,17 +1,5 @@
 #!/usr/bin/env python3
-"""Trace the scan chains of a render engine netlist from scan_in[k] through SI and QN to scan_out[k].
-
-Usage: scan_chains.py NETLIST [--plusargs FILE]
-
-Each chain's length and inversion parity go to FILE as plusargs for the scan shift testbench. The exit
-code is 1 if a chain breaks, branches, loops, ends on the wrong output or mixes clocks, or if a scan flop
-is on no chain. A broken chain still gets a length in FILE, counted from both of its ends, so that the
-testbench shows how it fails. A chain whose last flop takes data from the other clock is noted, since
-it may be the first stage of a synchronizer.
-
-A scan flop on no chain passes only by the spare mark, whatever its name: its CLK, SE and SI pins are
-on one net whose one driver is pin L of a TIELO cell, its spare group's tie net.
-"""
+"""Trace the scan chains of a render engine netlist from scan_in[k] through SI and QN to scan_out[k]."""
 
 import argparse
 import re
@@ -112,6 +100,19 @@ class Netlist:
                 inverted ^= 1
             else:
                 return None
+        return None
+
+    # the input port that drives a net through buffers and an even number of inverters
+    def port_behind(self, net):
+        inverted = 0
+        for _ in range(64):
+            if net in self.inputs:
+                return None if inverted else net
+            driver = self.drivers.get(net)
+            if driver is None or not self.master(driver[0]).startswith(BUFFERS + INVERTERS):
+                return None
+            inverted ^= self.master(driver[0]).startswith(INVERTERS)
+            net = self.pin(driver[0], "A")
         return None
 
     # whether a scan flop bears the spare mark: CLK, SE and SI on one net whose one driver is a TIELO cell's L
@@ -243,15 +244,99 @@ def check(netlist, chains):
     return problems, notes, len(scan_flops), len(spares)
 
 
+def read_used_flops(path, netlist):
+    flops = []
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    if not lines or lines[0].split("\t")[:3] != ["group", "cell", "type"]:
+        raise ValueError(f"{path} has no header group, cell, type")
+    for line in lines[1:]:
+        fields = line.split("\t")
+        if len(fields) < 3:
+            raise ValueError(f"cannot read {path}: {line}")
+        if fields[2].startswith(SCAN_FLOP):
+            name = fields[1] if fields[1] in netlist.cells else "\\" + fields[1]
+            flops.append(name)
+    return flops
+
+
+def check_used(netlist, chains, flops):
+    problems = []
+    lines = []
+    position = {name: (chain, number) for chain in chains for number, name in enumerate(chain.flops)}
+    for name in flops:
+        if name not in netlist.cells:
+            problems.append(f"used flop {name} is not in the netlist")
+            continue
+        enable = netlist.port_behind(netlist.pin(name, "SE"))
+        if enable != "scan_en":
+            problems.append(f"used flop {name} has SE on {netlist.pin(name, 'SE')}, not driven from scan_en "
+                            "through buffers and inverter pairs")
+        if name not in position:
+            problems.append(f"used flop {name} is on no chain traced from its scan input")
+            continue
+        chain, number = position[name]
+        following = chain.flops[number + 1] if number + 1 < len(chain.flops) else f"scan_out[{chain.index}]"
+        lines.append(f"used flop {name} on chain {chain.index}, flop {number + 1} of {chain.length}, "
+                     f"ahead of {following}, SE from {enable}")
+    return problems, lines
+
+
+def compare(chains, reference, flops):
+    problems = []
+    lines = []
+    used = set(flops)
+    for chain, before in zip(chains, reference):
+        added = [name for name in chain.flops + chain.tail if name in used]
+        kept = [name for name in chain.flops + chain.tail if name not in used]
+        parity = before.parity ^ (len(added) % 2)
+        if kept != before.flops + before.tail:
+            problems.append(f"chain {chain.index} does not hold the reference chain's {before.length} flops "
+                            f"in their order beside the used flops")
+        if chain.length != before.length + len(added) or chain.parity != parity:
+            problems.append(f"chain {chain.index} has {chain.length} flops and parity {chain.parity}, "
+                            f"not {before.length + len(added)} and {parity}")
+        if added or chain.length != before.length:
+            lines.append(f"chain {chain.index}: {chain.length} flops against {before.length} in the reference, "
+                         f"parity {chain.parity} against {before.parity}, {len(added)} used flops")
+    unchanged = sum(chain.length == before.length for chain, before in zip(chains, reference))
+    lines.append(f"reference: {unchanged} of {CHAINS} chains as long as before")
+    return problems, lines
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("netlist")
     parser.add_argument("--plusargs", help="file for the testbench's chain lengths and parities")
+    parser.add_argument("--used", help="list of the spares that a metal-only change connected")
+    parser.add_argument("--reference", help="netlist before the change, whose chains must be kept")
     arguments = parser.parse_args()
+    if arguments.reference and not arguments.used:
+        parser.error("--reference needs --used")
 
     netlist = Netlist(arguments.netlist)
     chains = [trace(netlist, index) for index in range(CHAINS)]
     problems, notes, scan_flops, spares = check(netlist, chains)
+    used_lines = []
+    if arguments.used:
+        try:
+            flops = read_used_flops(arguments.used, netlist)
+        except (OSError, ValueError) as error:
+            flops = []
+            problems.append(f"cannot read the used spares: {error}")
+        if not flops:
+            problems.append("no used flop in the list")
+        found, used_lines = check_used(netlist, chains, flops)
+        problems += found
+        if arguments.reference:
+            before = Netlist(arguments.reference)
+            reference = [trace(before, index) for index in range(CHAINS)]
+            broken = [chain.index for chain in reference if chain.problems]
+            if broken:
+                problems.append(f"the reference chains {', '.join(map(str, broken))} are not whole")
+            found, lines = compare(chains, reference, flops)
+            problems += found
+            used_lines += lines
 
     print("chain  clock     length  parity  last flop")
     for chain in chains:
@@ -265,6 +350,8 @@ def main():
             for chain in chains:
                 plusargs.write(f"+chain_length_{chain.index}={chain.length}\n")
                 plusargs.write(f"+chain_parity_{chain.index}={chain.parity}\n")
+    for line in used_lines:
+        print(line)
     for note in notes:
         print("NOTE " + note)
     for problem in problems:

@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""Write the spare list of a routed render engine: every spare cell with its group, type and place, and the
-group's nearest free-running clock leaf of the core registers.
-
-Usage: spare_list.py FINAL.def --platform DIR --out LIST.tsv
-"""
+"""Write the spare list of a routed render engine: every spare cell with its group, type and place, and the group's nearest free-running clock leaf of the core registers."""
 
 import argparse
 import re
@@ -31,7 +27,9 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--platform", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--used", help="the spares that a metal-only change connected")
     arguments = parser.parse_args()
+    used = read_used(arguments.used) if arguments.used else None
 
     sizes = lef_sizes(arguments.platform)
     if not sizes:
@@ -103,8 +101,16 @@ def main():
     if not groups:
         sys.exit("spare list: no spare cells in %s" % arguments.def_file)
 
+    if used is not None:
+        spares = {member[0]: member[2] for members in groups.values() for member in members}
+        for name, (kind, _) in sorted(used.items()):
+            if name not in spares or not spares[name].startswith(kind):
+                sys.exit("spare list: used spare %s (%s) is not a spare of that type in %s"
+                         % (name, kind, arguments.def_file))
+
     with open(arguments.out, "w") as out:
-        out.write("group\tcell\ttype\tx_um\ty_um\tleaf_net\tleaf_um\tleaf_gates\n")
+        out.write("group\tcell\ttype\tx_um\ty_um\tleaf_net\tleaf_um\tleaf_gates%s\n"
+                  % ("\tused" if used is not None else ""))
         for group in sorted(groups):
             members = sorted(groups[group])
             centre_x = sum(member[3] for member in members) / len(members)
@@ -113,10 +119,29 @@ def main():
                                  for net, (points, _) in leaves.items())
             gates = " ".join(leaves[leaf][1]) or "-"
             for name, kind, master, x, y in members:
-                out.write("%s\t%s\t%s\t%.3f\t%.3f\t%s\t%.1f\t%s\n" % (group, name, master, x, y, leaf, distance, gates))
-    print("spare list: %d groups, %d cells, %d free-running leaves of the core registers" % (
-        len(groups), sum(len(members) for members in groups.values()), len(leaves)))
+                mark = "" if used is None else "\t" + used.get(name, (None, "-"))[1]
+                out.write("%s\t%s\t%s\t%.3f\t%.3f\t%s\t%.1f\t%s%s\n"
+                          % (group, name, master, x, y, leaf, distance, gates, mark))
+    print("spare list: %d groups, %d cells, %d free-running leaves of the core registers%s" % (
+        len(groups), sum(len(members) for members in groups.values()), len(leaves),
+        ", %d used" % len(used) if used is not None else ""))
     return 0
+
+
+def read_used(path):
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    if not lines or lines[0].split("\t")[:4] != ["group", "cell", "type", "term"]:
+        sys.exit("spare list: %s has no header group, cell, type, term" % path)
+    used = {}
+    for line in lines[1:]:
+        fields = line.split("\t")
+        if len(fields) < 4 or not fields[3].strip() or fields[1] in used:
+            sys.exit("spare list: cannot read %s: %s" % (path, line))
+        used[fields[1]] = (fields[2], fields[3])
+    if not used:
+        sys.exit("spare list: no used spares in %s" % path)
+    return used
 
 
 if __name__ == "__main__":

@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""Copy a render engine netlist of release 1.5 with one channel's OR of scan_en and gates_open left out, its bank
-gates' SE pins back on the OR's scan_en input, so that those gates no longer follow the control bit.
-
-Usage: drop_or.py NETLIST OUT [GATE]
-"""
+"""Copy a render engine netlist of release 1.5 with one channel's OR of scan_en and gates_open left out, its bank gates' SE pins back on the OR's scan_en input, so that those gates no longer follow the control bit."""
 
 import re
 import sys

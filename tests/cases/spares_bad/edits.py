@@ -1,8 +1,4 @@
-"""Shared parts of the spare bad cases: reading the level's files, and edits to text copies of a DEF and a netlist.
-
-Names are compared bare, as check_spares.py reads them (u_a.b[3] for the DEF's u_a.b\\[3\\] and the netlist's
-\\u_a.b[3]), and written back in each file's own form.
-"""
+"""Shared parts of the spare bad cases: reading the level's files, and edits to text copies of a DEF and a netlist."""
 
 import argparse
 import os
@@ -26,6 +22,7 @@ def arguments(description):
     parser.add_argument("--places", required=True)
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"))
     parser.add_argument("--out", required=True, help="folder of the copies")
+    parser.add_argument("--used", help="the list of used spares, copied beside the others")
     return parser
 
 
@@ -35,6 +32,8 @@ def read_all(options):
         view, places = check_spares.read_def(options.def_file, lefs)
         netlist = check_spares.read_netlist(options.netlist, lefs)
         planned = check_spares.read_places(options.places)
+        if options.used:
+            options.used_cells = check_spares.read_used(options.used)
     except check_spares.CannotCheck as error:
         sys.exit(str(error))
     return lefs, view, places, netlist, planned
