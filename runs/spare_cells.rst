@@ -152,9 +152,16 @@ and was recorded::
      - the same survivors
 
 The worst setup path is release 1.3's, from ``edge_tvalid`` into
-``u_ingest.u_skid.out_data[105]``, and it reads 1.1 ps better on the level's
-extraction, whose fill and decaps differ around it. The workload's power is
-0.01 mW above release 1.3's recorded 128.645 mW.
+``u_ingest.u_skid.out_data[105]``, and it reads 1.1 ps better on the level.
+Sign-off's two path reports at SS differ in the capture clock alone. The load
+of the trunk net of ``clkbuf_4_1_0_clk`` grows from 3.627 to 3.940 fF, that of
+``clkbuf_5_1_0_clk`` from 12.128 to 12.159 fF and that of ``clkbuf_6_2__f_clk``
+from 13.614 to 13.695 fF, so those stages take 0.5, 0.5 and 0.1 ps longer and
+the capture edge arrives 1.3 ps later (0.9670 to 0.9683 ns). The launch side,
+which counts from the registers' mean clock arrival, moves by 0.1 ps. The only
+wires that changed are the new tie nets, so the added load is their coupling to
+the trunk. The workload's power is 0.01 mW above release 1.3's recorded
+128.645 mW.
 
 Own checks
 ----------

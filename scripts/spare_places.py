@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Plan the spare groups of a routed render engine and report the reach of every standard cell.
-
-Usage: spare_places.py ROUTED.def --platform DIR --out PLACES.tsv [--report REACH.txt]
-
-Exit code 1 if a standard cell lies farther than the reach from every planned group.
-"""
+"""Plan the spare groups of a routed render engine and report the reach of every standard cell."""
 
 import argparse
 import re

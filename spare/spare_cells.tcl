@@ -380,7 +380,7 @@ close $report
 # dont_touch of release 1.3, which its DEF does not carry
 set held [open $::env(HELD) w]
 foreach inst [$block getInsts] {
-    if {[$inst isDoNotTouch] && [lsearch -exact $added $inst] < 0} {
+    if {[$inst isDoNotTouch]} {
         puts $held "instance [$inst getName]"
     }
 }

@@ -18,15 +18,19 @@ foreach inst [$block getInsts] {
     }
 }
 
-# dont_touch of release 1.3, lost with its DEF
+# dont_touch of release 1.3, lost with its DEF; a name can hold braces, so each line is split at its first space
 set file [open $::env(HELD)]
 set restored 0
 while {[gets $file line] >= 0} {
-    lassign $line kind name
+    set space [string first " " $line]
+    set kind [string range $line 0 [expr {$space - 1}]]
+    set name [string range $line [expr {$space + 1}] end]
     if {$kind eq "instance"} {
         set object [$block findInst $name]
-    } else {
+    } elseif {$kind eq "net"} {
         set object [$block findNet $name]
+    } else {
+        error "spare final: cannot read '$line'"
     }
     if {$object eq "NULL"} {
         error "spare final: no $kind $name"
