@@ -65,7 +65,8 @@ endef
 TIMED = /usr/bin/time -f "$(1) %e s" -a -o $(BUILD)/times.txt
 
 .PHONY: all synth floorplan place cts clocks grt route final paths picture early check_floorplan check_floorplan_bad FORCE
-all: synth floorplan place cts route final picture check_floorplan eco fast fast_picture low_power low_power_picture spare spare_picture
+all: synth floorplan place cts route final picture check_floorplan eco fast fast_picture low_power low_power_picture spare spare_picture \
+	gate_control gate_control_picture
 
 # synthesis
 synth: $(NETLIST)
@@ -287,21 +288,26 @@ ci: ci_function ci_flow ci_checks ci_eco ci_levels
 # The grade and the bank clock gates' level both start from the ECO's final DEF and share nothing else, so they run
 # side by side, each with its own log. The ECO's final DEF is built by then and held as it is, so that neither run
 # looks at the stamps of release 1.0 while the other writes them.
-# The spare level starts from release 1.3's final files once they are built and reads only them, so it runs beside
-# the rest of release 1.3's run.
+# The spare level starts from release 1.3's final files, and the control bit's level from the spare level's, so
+# once both are built the spare level's checks and the control bit's branch run beside the rest of release 1.3's.
 ci_levels: eco_final
 	@mkdir -p $(CI_OUT)
 	$(MAKE) --no-print-directory -o $(ECO_FINAL_DEF) ci_fast > $(CI_OUT)/ci_fast.log 2>&1 & fast=$$!; \
-	spare=1; low_power=1; \
-	if $(MAKE) --no-print-directory -o $(ECO_FINAL_DEF) low_power_final > $(CI_OUT)/ci_low_power.log 2>&1; then \
-		$(MAKE) --no-print-directory ci_spare > $(CI_OUT)/ci_spare.log 2>&1 & spare_job=$$!; \
+	spare=1; low_power=1; gate_control=1; \
+	if $(MAKE) --no-print-directory -o $(ECO_FINAL_DEF) low_power_final > $(CI_OUT)/ci_low_power.log 2>&1 \
+		&& $(MAKE) --no-print-directory $(SPARE)/stamps/sources.done $(SPARE_NETLIST) $(SPARE_FINAL_DEF) \
+			$(SPARE_VIEWS)/$(DESIGN)_spares.tsv > $(CI_OUT)/ci_spare.log 2>&1; then \
+		$(MAKE) --no-print-directory ci_spare >> $(CI_OUT)/ci_spare.log 2>&1 & spare_job=$$!; \
+		$(MAKE) --no-print-directory ci_gate_control > $(CI_OUT)/ci_gate_control.log 2>&1 & gate_control_job=$$!; \
 		$(MAKE) --no-print-directory -o $(ECO_FINAL_DEF) ci_low_power >> $(CI_OUT)/ci_low_power.log 2>&1; low_power=$$?; \
 		wait $$spare_job; spare=$$?; \
+		wait $$gate_control_job; gate_control=$$?; \
 	fi; \
 	wait $$fast; fast=$$?; \
-	cat $(CI_OUT)/ci_fast.log $(CI_OUT)/ci_low_power.log $(CI_OUT)/ci_spare.log; \
-	echo "ci_levels: ci_fast exit $$fast, ci_low_power exit $$low_power, ci_spare exit $$spare"; \
-	[ $$fast -eq 0 ] && [ $$low_power -eq 0 ] && [ $$spare -eq 0 ]
+	cat $(CI_OUT)/ci_fast.log $(CI_OUT)/ci_low_power.log $(CI_OUT)/ci_spare.log $(CI_OUT)/ci_gate_control.log; \
+	echo "ci_levels: ci_fast exit $$fast, ci_low_power exit $$low_power, ci_spare exit $$spare," \
+		"ci_gate_control exit $$gate_control"; \
+	[ $$fast -eq 0 ] && [ $$low_power -eq 0 ] && [ $$spare -eq 0 ] && [ $$gate_control -eq 0 ]
 
 ci_function:
 	$(PYTHON) -m unittest
@@ -385,29 +391,37 @@ idle_power_bad: $(FINAL_DEF)
 # the ECO of release 1.1
 include eco/eco.mk
 
-# whole sign-off of the final block, the ECO, the 1.6 GHz grade, the bank clock gates' level and the spare cells' level,
-# each followed by the project's own checks; every step runs and any failure fails the target
+# whole sign-off of the final block, the ECO, the 1.6 GHz grade, the bank clock gates' level, the spare cells' level
+# and the control bit's level, each with the project's own checks; every step runs and any failure fails the target
 SIGNOFF_OUT     := build/signoff/$(DESIGN)
-ECO_SIGNOFF_OUT := build/signoff/$(DESIGN)_eco
-FAST_SIGNOFF_OUT := build/signoff/$(DESIGN)_fast
-LOW_POWER_SIGNOFF_OUT := build/signoff/$(DESIGN)_low_power
-SPARE_SIGNOFF_OUT := build/signoff/$(DESIGN)_spare
 OWN_CHECKS      := check_floorplan check_vt check_route check_clones clone_proof clocks idle_power check_views ci_checks latency latency_bad \
 	scan_enable
+SIGNOFF_LEVELS  := $(DESIGN) $(DESIGN)_eco $(DESIGN)_fast $(DESIGN)_low_power $(DESIGN)_spare $(DESIGN)_gate_control
+ALL_OWN_CHECKS   = $(OWN_CHECKS) $(ECO_OWN_CHECKS) $(FAST_OWN_CHECKS) $(LOW_POWER_OWN_CHECKS) $(SPARE_OWN_CHECKS) \
+	$(GATE_CONTROL_OWN_CHECKS)
+
+# The six sign-offs run three at a time with four threads each, beside the own checks, which run one at a time
+# since their make calls share the levels' stamps. Each sign-off writes build/signoff/LEVEL.log and its exit.
+SIGNOFF_SIDE_BY_SIDE := 3
+SIGNOFF_THREADS      := 4
 
 .PHONY: signoff idle_power idle_power_bad
-signoff: final views eco_final eco_synth eco_views fast_final fast_views low_power_final low_power_views spare_final spare_views
+signoff: final views eco_final eco_synth eco_views fast_final fast_views low_power_final low_power_views spare_final spare_views \
+	gate_control_final gate_control_views
+	@mkdir -p build/signoff
+	@date +%s > build/signoff/start.txt
 	status=0; \
-	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) -j $(THREADS) || status=1; \
-	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; done; \
-	signoff run signoff/$(DESIGN)_eco.toml --out $(ECO_SIGNOFF_OUT) -j $(THREADS) || status=1; \
-	for check in $(ECO_OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; done; \
-	signoff run signoff/$(DESIGN)_fast.toml --out $(FAST_SIGNOFF_OUT) -j $(THREADS) || status=1; \
-	for check in $(FAST_OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; done; \
-	signoff run signoff/$(DESIGN)_low_power.toml --out $(LOW_POWER_SIGNOFF_OUT) -j $(THREADS) || status=1; \
-	for check in $(LOW_POWER_OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; done; \
-	signoff run signoff/$(DESIGN)_spare.toml --out $(SPARE_SIGNOFF_OUT) -j $(THREADS) || status=1; \
-	for check in $(SPARE_OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; done; \
+	printf '%s\n' $(SIGNOFF_LEVELS) | xargs -P $(SIGNOFF_SIDE_BY_SIDE) -I LEVEL sh -c \
+		'signoff run signoff/LEVEL.toml --out build/signoff/LEVEL -j $(SIGNOFF_THREADS) > build/signoff/LEVEL.log 2>&1; \
+		echo $$? > build/signoff/LEVEL.exit; echo "LEVEL: $$(tail -1 build/signoff/LEVEL.log)"' & runs=$$!; \
+	for check in $(ALL_OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; \
+	done; \
+	wait $$runs; \
+	for level in $(SIGNOFF_LEVELS); do \
+		[ "$$(cat build/signoff/$$level.exit 2>/dev/null)" = 0 ] || { echo "sign-off of $$level failed"; status=1; }; \
+	done; \
+	echo "signoff: $$(( $$(date +%s) - $$(cat build/signoff/start.txt) )) s after the last level was built"; \
 	exit $$status
 
 # the 1.6 GHz grade of release 1.2

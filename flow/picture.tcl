@@ -38,11 +38,14 @@ set views {
         }
     }
 
-    # cells of one name pattern in a third colour, the spare groups say
+    # cells of some name patterns in a third colour, the spare groups say
     if {[info exists ::env(HIGHLIGHT)]} {
         foreach inst [[ord::get_db_block] getInsts] {
-            if {[string match $::env(HIGHLIGHT) [$inst getName]]} {
-                gui::highlight_inst [$inst getName] 3
+            foreach pattern $::env(HIGHLIGHT) {
+                if {[string match $pattern [$inst getName]]} {
+                    gui::highlight_inst [$inst getName] 3
+                    break
+                }
             }
         }
     }

@@ -1,7 +1,7 @@
 # release 1.5: a control bit that holds the bank clock gates open, as a metal-only change on release 1.4
 GATE_CONTROL           := build/gate_control
 GATE_CONTROL_DESIGN    := gate_control/design.json
-GATE_CONTROL_PATCHES   := $(LOW_POWER_PATCHES) eco/gates_open.patch
+GATE_CONTROL_PATCHES   := $(LOW_POWER_PATCHES) eco/gates_open.patch eco/gates_open_tb.patch
 GATE_CONTROL_RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(GATE_CONTROL_DESIGN)"))["files"]))')
 GATE_CONTROL_NETLIST   := $(GATE_CONTROL)/synth/$(DESIGN).v
 GATE_CONTROL_FINAL     := $(GATE_CONTROL)/final
@@ -13,7 +13,7 @@ GATE_CONTROL_VIEWS     := $(GATE_CONTROL)/views
 .PHONY: gate_control gate_control_sources gate_control_synth
 gate_control: gate_control_final
 
-# copies of release 1.3's RTL and benches with the control bit's patch
+# copies of release 1.3's RTL and benches with the control bit's patch and its bench
 gate_control_sources: $(GATE_CONTROL)/stamps/sources.done
 
 $(GATE_CONTROL)/stamps/sources: FORCE
@@ -41,7 +41,7 @@ GATE_CONTROL_SPARE_LIST := $(SPARE_VIEWS)/$(DESIGN)_spares.tsv
 gate_control_connect: spare_final
 	$(MAKE) --no-print-directory $(GATE_CONTROL_ECO)/patched.def
 
-$(GATE_CONTROL)/stamps/connect: FORCE
+$(GATE_CONTROL)/stamps/connect: $(GATE_CONTROL_SPARE_LIST) FORCE
 	$(call stamp,$(SPARE_FINAL_DB) $(GATE_CONTROL_SPARE_LIST) gate_control/connect_spares.tcl tools/tools.mk,)
 
 $(GATE_CONTROL_ECO)/patched.def: $(GATE_CONTROL)/stamps/connect
@@ -129,3 +129,141 @@ $(GATE_CONTROL_FINAL_DEF): $(GATE_CONTROL)/stamps/final
 			> $(GATE_CONTROL_FINAL)/timing_$$mode.log 2>&1 || { tail -20 $(GATE_CONTROL_FINAL)/timing_$$mode.log; exit 1; }; \
 	done
 	ODB_FILE=$(GATE_CONTROL_FINAL_DB) DEF_FILE=$@ $(PNR_EXE) -exit flow/write_def.tcl > $(GATE_CONTROL_FINAL)/write_def.log 2>&1
+
+# the control bit's paths at the gates and into its register: setup at SS, hold at FF and SS
+
+.PHONY: gate_control_timing
+gate_control_timing: $(GATE_CONTROL_FINAL_DEF) scripts/gates_open_timing.tcl
+	$(CORNER_LIBS); register=$$(awk -F'\t' '$$3 == "SDFHx1" {print $$2}' $(GATE_CONTROL_ECO)/used.tsv); \
+	[ -n "$$register" ] || { echo "gate_control_timing: no register in $(GATE_CONTROL_ECO)/used.tsv"; exit 1; }; \
+	for check in "slow setup" "fast hold" "slow hold"; do \
+		set -- $$check; \
+		if [ $$1 = slow ]; then LIBS="$$SLOW_LIBS"; else LIBS="$$FAST_LIBS"; fi; \
+		LIBS="$$LIBS" CORNER=$$1 CHECK=$$2 REGISTER=$$register FINAL_DB=$(GATE_CONTROL_FINAL_DB) \
+		FINAL_SPEF=$(GATE_CONTROL_FINAL)/$(DESIGN).spef MODE_SDC=constraints/func.sdc \
+		REPORT=$(GATE_CONTROL_FINAL)/gates_open_$$2_$$1.tsv $(PNR_EXE) -exit scripts/gates_open_timing.tcl \
+			> $(GATE_CONTROL_FINAL)/gates_open_$$2_$$1.log 2>&1 || { tail -20 $(GATE_CONTROL_FINAL)/gates_open_$$2_$$1.log; exit 1; }; \
+		worst=$$(awk -F'\t' 'NR > 1 && ($$3 < worst || worst == "") {worst = $$3; at = $$1} END {print worst " ps at " at}' \
+			$(GATE_CONTROL_FINAL)/gates_open_$$2_$$1.tsv); \
+		echo "gates_open $$2 at $$1: worst $$worst"; \
+		awk -F'\t' 'NR > 1 && $$3 < 0 {bad = 1} END {exit bad}' $(GATE_CONTROL_FINAL)/gates_open_$$2_$$1.tsv \
+			|| { echo "gate_control_timing: $$2 fails at $$1"; exit 1; }; \
+	done
+
+# own checks of release 1.4 on the level
+.PHONY: gate_control_check_vt gate_control_check_route gate_control_check_clones gate_control_clone_proof \
+	gate_control_equivalence gate_control_scan_enable gate_control_latency gate_control_enable_slack \
+	gate_control_check_gates gate_control_views gate_control_check_views
+gate_control_check_vt: $(GATE_CONTROL_FINAL_DEF)
+	$(PYTHON) scripts/check_vt.py $(GATE_CONTROL_FINAL_DEF)
+
+gate_control_check_route: $(GATE_CONTROL_FINAL_DEF)
+	$(PYTHON) scripts/check_route.py --dir $(GATE_CONTROL_FINAL) --name $(DESIGN)_gate_control
+
+gate_control_check_clones: $(GATE_CONTROL_FINAL_DEF) $(GATE_CONTROL)/stamps/sources.done
+	$(PYTHON) scripts/check_clones.py $(LOW_POWER_BUILD)/place/clones.tsv $(GATE_CONTROL_FINAL_NETLIST) \
+		--design $(GATE_CONTROL_DESIGN)
+
+gate_control_clone_proof: $(GATE_CONTROL_FINAL_DEF)
+	$(CELL_LIBS) $(PYTHON) scripts/clone_proof.py $(GATE_CONTROL_FINAL_NETLIST) --out $(GATE_CONTROL)/clone_proof
+
+# the final netlist against the synthesis of the level's RTL
+gate_control_equivalence: $(GATE_CONTROL_FINAL_DEF) $(GATE_CONTROL_NETLIST)
+	$(EQUIV_CHECK) --design $(GATE_CONTROL_DESIGN) --name gate_control --scan --merge-copies $(GATE_CONTROL_FINAL_NETLIST) \
+		$(GATE_CONTROL)/synth/stages
+
+gate_control_scan_enable: $(GATE_CONTROL_FINAL_DEF) scripts/scan_enable.tcl
+	$(call scan_enable_report,$(GATE_CONTROL_FINAL),held,constraints/shift.sdc)
+
+gate_control_latency: $(GATE_CONTROL)/stamps/sources.done
+	$(LATENCY) --design $(GATE_CONTROL_DESIGN) --out $(GATE_CONTROL)/latency
+
+gate_control_enable_slack: $(GATE_CONTROL_FINAL_DEF) $(ECO_FINAL_DEF) scripts/enable_slack.tcl
+	@mkdir -p $(GATE_CONTROL)/enable
+	$(call enable_slack_compare,$(ECO_FINAL),$(GATE_CONTROL_FINAL),$(GATE_CONTROL)/enable)
+
+gate_control_check_gates: $(GATE_CONTROL_FINAL_DEF)
+	@mkdir -p $(GATE_CONTROL)/check_gates
+	status=0; $(PYTHON) scripts/check_bank_gates.py $(GATE_CONTROL_FINAL_DEF) > $(GATE_CONTROL)/check_gates/final.txt \
+		|| status=$$?; cat $(GATE_CONTROL)/check_gates/final.txt; exit $$status
+
+# hand-off views, with the spare list and the change list beside them
+GATE_CONTROL_VIEW_INPUTS  := $(foreach suffix,odb spef gds,$(GATE_CONTROL_FINAL)/$(DESIGN).$(suffix))
+GATE_CONTROL_VIEW_OUTPUTS := $(foreach suffix,.lef .v .spef .gds _ss.lib _ff.lib _func.sdc _shift.sdc,$(GATE_CONTROL_VIEWS)/$(DESIGN)$(suffix))
+
+GATE_CONTROL_LISTS := $(GATE_CONTROL_VIEWS)/$(DESIGN)_spares.tsv $(GATE_CONTROL_VIEWS)/$(DESIGN)_changes.tsv
+
+gate_control_views: $(GATE_CONTROL_VIEW_OUTPUTS) $(GATE_CONTROL_VIEWS)/$(DESIGN)_clones.tsv $(GATE_CONTROL_LISTS)
+
+$(GATE_CONTROL_VIEWS)/$(DESIGN)_clones.tsv: $(GATE_CONTROL_FINAL_DEF)
+	@mkdir -p $(@D)
+	cp $(LOW_POWER_BUILD)/place/clones.tsv $@
+
+$(GATE_CONTROL_VIEWS)/stamps/views: $(GATE_CONTROL_FINAL_DEF) FORCE
+	$(call stamp,$(GATE_CONTROL_VIEW_INPUTS) $(VIEW_FILES),$(VIEW_THREADS))
+
+$(GATE_CONTROL_VIEW_OUTPUTS) &: $(GATE_CONTROL_VIEWS)/stamps/views
+	$(call hand_off_views,$(GATE_CONTROL_FINAL),$(GATE_CONTROL_VIEWS))
+
+gate_control_check_views: $(GATE_CONTROL_VIEW_OUTPUTS)
+	$(PYTHON) scripts/check_views.py --dir $(GATE_CONTROL_VIEWS)
+
+# pictures of the placed and the routed level, the used spares highlighted
+GATE_CONTROL_PICTURE        := doc/layout_gate_control.png
+GATE_CONTROL_PICTURE_ROUTED := doc/layout_gate_control_routed.png
+
+.PHONY: gate_control_picture
+gate_control_picture: gate_control_final
+	$(MAKE) --no-print-directory $(GATE_CONTROL_PICTURE) $(GATE_CONTROL_PICTURE_ROUTED)
+
+$(GATE_CONTROL_PICTURE) $(GATE_CONTROL_PICTURE_ROUTED) &: $(GATE_CONTROL_FINAL_DEF) flow/picture.tcl
+	HIGHLIGHT="$$(awk -F'\t' 'NR > 1 {printf "%s ", $$2}' $(GATE_CONTROL_ECO)/used.tsv)" \
+		$(call draw_pictures,$(GATE_CONTROL_FINAL_DEF),$(GATE_CONTROL),$(GATE_CONTROL_PICTURE),$(GATE_CONTROL_PICTURE_ROUTED))
+
+# the spare and chain checks, the clock report, dont_touch and the lists; the edge counts and idle power
+include gate_control/checks.mk
+include gate_control/edges.mk
+
+# mutants of the RTL patch
+include gate_control/mutants.mk
+
+# own checks of release 1.4 on the level, those of the change, with their bad cases
+GATE_CONTROL_OWN_CHECKS := gate_control_check_floorplan gate_control_check_vt gate_control_check_route \
+	gate_control_check_clones gate_control_clone_proof gate_control_clocks gate_control_clocks_bad \
+	gate_control_idle_power gate_control_idle_power_bad gate_control_check_views gate_control_equivalence \
+	gate_control_scan_shift gate_control_scan_trace gate_control_scan_trace_bad gate_control_scan_enable \
+	gate_control_latency gate_control_enable_slack gate_control_check_gates gate_control_edges gate_control_edges_bad \
+	gate_control_check_spares gate_control_check_spares_bad gate_control_dont_touch gate_control_dont_touch_bad \
+	gate_control_timing gate_control_layers gate_control_layers_bad gate_control_mutants
+
+# continuous integration: the change on release 1.4's final files, the function groups of the new RTL copy, the
+# early sign-off on the patched DEF, and the proof, scan, spare and edge checks
+.PHONY: ci_gate_control
+ci_gate_control:
+	$(MAKE) --no-print-directory $(GATE_CONTROL)/stamps/sources.done $(GATE_CONTROL_NETLIST) $(GATE_CONTROL_FINAL_DEF)
+	signoff run signoff/$(DESIGN)_gate_control.toml --only lock,design,bench,coverage,mutants \
+		--out $(CI_OUT)/gate_control_function -j $(THREADS)
+	signoff run signoff/$(DESIGN)_gate_control.toml --early $(GATE_CONTROL_ECO)/patched.def \
+		--out $(CI_OUT)/gate_control_early -j $(THREADS)
+	$(MAKE) --no-print-directory gate_control_equivalence gate_control_scan_shift gate_control_scan_trace \
+		gate_control_scan_trace_bad gate_control_check_spares gate_control_check_spares_bad gate_control_edges \
+		gate_control_edges_bad gate_control_timing gate_control_mutants
+	cat $(GATE_CONTROL)/times.txt
+
+# signal wiring against release 1.4's, layer by layer; the layers from V5 up must not change, and release 1.4's
+# own change, whose tie nets reach M7, must fail the same comparison against release 1.3
+GATE_CONTROL_HELD_LAYERS := V5 M6 V6 M7 V7 M8 V8 M9
+
+.PHONY: gate_control_layers gate_control_layers_bad
+gate_control_layers: $(GATE_CONTROL_FINAL_DEF) $(SPARE_FINAL_DEF)
+	$(PYTHON) scripts/layer_compare.py $(SPARE_FINAL_DEF) $(GATE_CONTROL_FINAL_DEF) --hold "$(GATE_CONTROL_HELD_LAYERS)" \
+		> $(GATE_CONTROL_FINAL)/layers.tsv || { cat $(GATE_CONTROL_FINAL)/layers.tsv; exit 1; }
+	@column -t -s "$$(printf '\t')" $(GATE_CONTROL_FINAL)/layers.tsv
+
+gate_control_layers_bad: $(SPARE_FINAL_DEF) $(LOW_POWER_FINAL_DEF)
+	status=0; $(PYTHON) scripts/layer_compare.py $(LOW_POWER_FINAL_DEF) $(SPARE_FINAL_DEF) --hold "$(GATE_CONTROL_HELD_LAYERS)" \
+		> $(GATE_CONTROL)/layers_bad.tsv || status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q "^MISS M7 changed" $(GATE_CONTROL)/layers_bad.tsv; then \
+		tail -5 $(GATE_CONTROL)/layers_bad.tsv; echo "gate_control_layers_bad: exit $$status, without a change on M7"; exit 1; \
+	fi; \
+	grep "^MISS" $(GATE_CONTROL)/layers_bad.tsv
