@@ -64,6 +64,22 @@ def drop_output(netlist, top, port):
     netlist.write_text(text)
 
 
+# A register built from a spare cell in metal keeps the spare's name. The copy for the proof gives it the name
+# of the RTL register that it implements, which guides the search and is not believed by it.
+def rename_instance(netlist, rename):
+    old, separator, new = rename.partition("=")
+    if not separator or not old or not new:
+        raise Stop(f"--rename takes INSTANCE=NAME, not {rename}")
+    text = netlist.read_text()
+    escaped = "\\" + new + " " if not re.fullmatch(r"[A-Za-z_][A-Za-z0-9_]*", new) else new
+    text, count = re.subn(rf"^(\s*\w+\s+){re.escape(old)}(\s*\()", lambda match: match[1] + escaped + match[2], text,
+                          flags=re.M)
+    if count != 1:
+        raise Stop(f"{count} instances named {old} in {netlist}")
+    netlist.write_text(text)
+    print(f"eqcheck: {old} proved as {new}")
+
+
 def run(arguments):
     design = json.loads(need(ROOT / arguments.design, "design description").read_text())
     top = design["top"]
@@ -108,6 +124,8 @@ def run(arguments):
         shutil.copyfile(netlist, candidate)
     if arguments.scan:
         drop_output(candidate, top, SCAN_OUTPUT)
+    for rename in arguments.rename:
+        rename_instance(candidate, rename)
     if arguments.merge_copies:
         unmerged = work / "unmerged.v"
         candidate.replace(unmerged)
@@ -119,8 +137,14 @@ def run(arguments):
         print(f"eqcheck: {last_line(work / 'merge.log')}")
     shutil.copytree(stages, inputs / "stages")
 
-    # reference
+    # reference: the RTL's, or a synthesized netlist of it whose registers the candidate's pair with one to one
     reference = inputs / "ref.v"
+    if arguments.golden:
+        shutil.copyfile(need(Path(arguments.golden).resolve(), "golden netlist"), reference)
+        if arguments.scan:
+            drop_output(reference, top, SCAN_OUTPUT)
+        return prove(arguments, work, top, design, libraries + macro_libraries, candidate,
+                     ["registers: paired", "clock_gates: as_enables"])
     command = ["gatesyn", "ref", "--top", top, "-o", str(reference), "--findings", str(inputs / "ref.findings"),
                "--threads", str(arguments.threads)]
     for library in libraries:
@@ -138,6 +162,11 @@ def run(arguments):
     if any(line.split(" ")[0] == "stop" for line in findings):
         raise Stop(f"reference refused, see {inputs / 'ref.findings'}")
 
+    return prove(arguments, work, top, design, libraries + macro_libraries, candidate,
+                 ["mode: replace", "golden_x: free", "coarse_cells: true"])
+
+
+def prove(arguments, work, top, design, libraries, candidate, claim):
     # job
     # The macros come from their Liberty rather than from ref.v.boxes: the stages need them defined,
     # and eqcheck refuses a box that shadows a library cell. They are still compared at their pins.
@@ -148,10 +177,8 @@ def run(arguments):
         "  - in/net.v",
         f"verilog_design1_top: '{top}'",
         f"verilog_design2_top: '{top}'",
-        f"liberty_files: {quoted(libraries + macro_libraries)}",
-        "mode: replace",
-        "golden_x: free",
-        "coarse_cells: true",
+        f"liberty_files: {quoted(libraries)}",
+        *claim,
         f"clock: {quoted(clocks)}",
         "hints: ['in/stages']",
         f"threads: {arguments.threads}",
@@ -168,11 +195,11 @@ def run(arguments):
     # copies is therefore proved from a reset held for some rounds of every clock, and one without
     # from any power-up state.
     copies = len(COPY.findall(candidate.read_text()))
-    if copies:
+    if copies or arguments.from_reset:
         resets = [design["reset"]] + design.get("more_resets", [])
         levels = ", ".join(f"{reset['port']}: {0 if reset['active'] == 'low' else 1}" for reset in resets)
         job += [f"reset: {{{levels}}}", f"reset_cycles: {RESET_ROUNDS}", "settle_on: each_clock"]
-        print(f"eqcheck: {copies} register copies in the netlist, so the proof starts from a reset")
+        print(f"eqcheck: {copies} register copies in the netlist, and the proof starts from a reset")
     (work / "job.yaml").write_text("\n".join(job) + "\n")
 
     # proof
@@ -223,6 +250,12 @@ def main():
     parser.add_argument("--wall", type=int, default=1800, help="budget in seconds")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--bad", metavar="SCRIPT", help="change the netlist by SCRIPT IN OUT and expect a difference")
+    parser.add_argument("--golden", metavar="NETLIST",
+                        help="prove against this synthesized netlist of the RTL, register by register, not the RTL")
+    parser.add_argument("--from-reset", action="store_true",
+                        help="prove from a reset held for some rounds of every clock, not from any power-up state")
+    parser.add_argument("--rename", action="append", default=[], metavar="INSTANCE=NAME",
+                        help="give an instance of the netlist another name in the copy that is proved")
     parser.add_argument("--merge-copies", action="store_true",
                         help="replace each register copy by a buffer from its register before the proof")
     arguments = parser.parse_args()
