@@ -167,10 +167,23 @@ gate_control_check_clones: $(GATE_CONTROL_FINAL_DEF) $(GATE_CONTROL)/stamps/sour
 gate_control_clone_proof: $(GATE_CONTROL_FINAL_DEF)
 	$(CELL_LIBS) $(PYTHON) scripts/clone_proof.py $(GATE_CONTROL_FINAL_NETLIST) --out $(GATE_CONTROL)/clone_proof
 
-# the final netlist against the synthesis of the level's RTL
+# The proof goes in two steps: the synthesis of the level's RTL against the RTL, then the final netlist against
+# that synthesis register by register, the spare flop named as the RTL register it implements. Proved directly
+# against the RTL, the final netlist found no relation between the registers in 856 s, since it is release 1.3's
+# synthesis and the search follows the level's.
+GATE_CONTROL_RENAME = $$(awk -F'\t' '$$3 == "SDFHx1" {print $$2}' $(GATE_CONTROL_ECO)/used.tsv)=$$(sed -n \
+	's/^ *[A-Za-z0-9_]* \\\(u_registers\.gates_open[^ ]*\) .*/\1/p' $(GATE_CONTROL_NETLIST))
+GATE_CONTROL_EQUIV_ARGS = --design $(GATE_CONTROL_DESIGN) --scan --merge-copies --rename "$(GATE_CONTROL_RENAME)" \
+	--golden $(GATE_CONTROL_NETLIST) $(GATE_CONTROL_FINAL_NETLIST) $(GATE_CONTROL)/synth/stages
+
+.PHONY: gate_control_equivalence_bad
 gate_control_equivalence: $(GATE_CONTROL_FINAL_DEF) $(GATE_CONTROL_NETLIST)
-	$(EQUIV_CHECK) --design $(GATE_CONTROL_DESIGN) --name gate_control --scan --merge-copies $(GATE_CONTROL_FINAL_NETLIST) \
-		$(GATE_CONTROL)/synth/stages
+	$(EQUIV_CHECK) --design $(GATE_CONTROL_DESIGN) --name gate_control_synth $(GATE_CONTROL_NETLIST) $(GATE_CONTROL)/synth/stages
+	$(EQUIV_CHECK) --name gate_control $(GATE_CONTROL_EQUIV_ARGS)
+
+# one gate of the final netlist changed, which the second step must find
+gate_control_equivalence_bad: $(GATE_CONTROL_FINAL_DEF) $(GATE_CONTROL_NETLIST)
+	$(EQUIV_CHECK) --name gate_control_bad --bad tests/cases/equivalence_bad/change_gate.py $(GATE_CONTROL_EQUIV_ARGS)
 
 gate_control_scan_enable: $(GATE_CONTROL_FINAL_DEF) scripts/scan_enable.tcl
 	$(call scan_enable_report,$(GATE_CONTROL_FINAL),held,constraints/shift.sdc)
@@ -231,6 +244,7 @@ include gate_control/mutants.mk
 GATE_CONTROL_OWN_CHECKS := gate_control_check_floorplan gate_control_check_vt gate_control_check_route \
 	gate_control_check_clones gate_control_clone_proof gate_control_clocks gate_control_clocks_bad \
 	gate_control_idle_power gate_control_idle_power_bad gate_control_check_views gate_control_equivalence \
+	gate_control_equivalence_bad \
 	gate_control_scan_shift gate_control_scan_trace gate_control_scan_trace_bad gate_control_scan_enable \
 	gate_control_latency gate_control_enable_slack gate_control_check_gates gate_control_edges gate_control_edges_bad \
 	gate_control_check_spares gate_control_check_spares_bad gate_control_dont_touch gate_control_dont_touch_bad \
@@ -245,7 +259,7 @@ ci_gate_control:
 		--out $(CI_OUT)/gate_control_function -j $(THREADS)
 	signoff run signoff/$(DESIGN)_gate_control.toml --early $(GATE_CONTROL_ECO)/patched.def \
 		--out $(CI_OUT)/gate_control_early -j $(THREADS)
-	$(MAKE) --no-print-directory gate_control_equivalence gate_control_scan_shift gate_control_scan_trace \
+	$(MAKE) --no-print-directory gate_control_equivalence gate_control_equivalence_bad gate_control_scan_shift gate_control_scan_trace \
 		gate_control_scan_trace_bad gate_control_check_spares gate_control_check_spares_bad gate_control_edges \
 		gate_control_edges_bad gate_control_timing gate_control_mutants
 	cat $(GATE_CONTROL)/times.txt
