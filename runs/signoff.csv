@@ -56,6 +56,25 @@ render_engine_fast,setup_slack_ns,0.007556
 render_engine_fast,synth_cells,48134
 render_engine_fast,timed_endpoints,40837
 render_engine_fast,wire_length_um,445006
+render_engine_gate_control,bench_cycles,8846
+render_engine_gate_control,bench_idle_end_ns,28341.4
+render_engine_gate_control,bench_idle_start_ns,26140.9
+render_engine_gate_control,bench_load_end_ns,25380
+render_engine_gate_control,bench_load_start_ns,24792.5
+render_engine_gate_control,bench_pixels_per_cycle,12
+render_engine_gate_control,cell_area_um2,8727.03
+render_engine_gate_control,core_area_um2,20556
+render_engine_gate_control,die_area_um2,21849.8
+render_engine_gate_control,excepted_endpoints,872
+render_engine_gate_control,exceptions,8
+render_engine_gate_control,hold_slack_ns,0.010096
+render_engine_gate_control,max_delays_ns,0.68
+render_engine_gate_control,period_ns,0.68
+render_engine_gate_control,power_mw,128.668
+render_engine_gate_control,setup_slack_ns,0.014715
+render_engine_gate_control,synth_cells,47707
+render_engine_gate_control,timed_endpoints,41045
+render_engine_gate_control,wire_length_um,450137
 render_engine_low_power,bench_cycles,41678
 render_engine_low_power,bench_idle_end_ns,28341.4
 render_engine_low_power,bench_idle_start_ns,26140.9
