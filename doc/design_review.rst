@@ -10,13 +10,14 @@ come from a reading of the record bands and lane masks that mend N1. Findings
 E1 to E3 come from a reading of the memory hold that release 1.1 adds to the
 released design as an ECO. Findings F1 to F5 come from a reading of the
 1.6 GHz grade of release 1.2 against its budgets, findings H1 to H4 from a
-reading of the bank clock gates of release 1.3, and findings S1 to S6 from a
-reading of the spare cells of release 1.4. Findings G1 to G5 belong to a
-derivative that was withdrawn and are kept as lessons (see Withdrawn
-derivative). A finding of high severity makes the block fail its function or a
-target in normal use. One of medium severity does so only at a mode change, a
-reset or a rare input. One of low severity misstates a figure without making
-the block fail.
+reading of the bank clock gates of release 1.3, findings S1 to S6 from a
+reading of the spare cells of release 1.4, and findings T1 to T4 from a
+reading of the control bit of release 1.5, which holds the bank clock gates
+open. Findings G1 to G5 belong to a derivative that was withdrawn and are kept
+as lessons (see Withdrawn derivative). A finding of high severity makes the
+block fail its function or a target in normal use. One of medium severity does
+so only at a mode change, a reset or a rare input. One of low severity
+misstates a figure without making the block fail.
 
 The run column names the testbench or flow run that covers each finding.
 
@@ -573,6 +574,59 @@ The run column names the testbench or flow run that covers each finding.
      - the count and mix item of the spare check against the 16-cell list;
        the floorplan check on the level's final DEF
      - |run-S6|
+   * - T1
+     - The 32 bank gates are dont_touch, set by release 1.3's clock hooks and
+       restored by release 1.4, so the router refuses to move their ``SE``
+       pins and the change stops at the first gate.
+     - high
+     - fixed
+     - The change lifts dont_touch from the 32 gates and the used spares for
+       the reconnect and sets it again after. The clock nets keep their
+       marks, and the final database holds release 1.4's dont_touch list
+       plus the used spares.
+     - the change's run, and the dont_touch comparison of the final database
+       with release 1.4's, which must fail a copy with one gate's mark left
+       off
+     - |run-T1|
+   * - T2
+     - Each changed net of release 1.4 rerouted whole would rewrite M6 and
+       M7. The ``scan_en`` nets that the channel ORs split carry about 180 um
+       of M6 and 308 um of M7, so the change would need those masks and could
+       move the clock trunks beside them.
+     - high
+     - fixed
+     - A net that loses a pin loses only its branch back to the junction,
+       or, where the branch rose above M5, back to its last wire below M5,
+       and one that gains a pin gains only a short branch to a nearby pin of
+       the net, routed on M2 to M5. No net of release 1.4 is routed whole.
+     - the frozen check's layers against release 1.4's final DEF, and a
+       comparison of M6 to M9 and V5 to V8 layer by layer in the run record
+     - |run-T2|
+   * - T3
+     - The bank gates' clock comes from the root gate, which stops while the
+       engine is idle. A check that demands an edge at the regfile pins at
+       every edge of ``clk`` fails a correct netlist, and holding the root
+       gate open to pass it would break the idle power target.
+     - high
+     - fixed
+     - The bit restores release 1.1's clocking and leaves the root gate
+       working. The checks count the regfile pins' edges against the root
+       gate's output.
+     - the edge count with the bit set on a run with idle cycles, and a copy
+       with one channel's OR left out that must fail it
+     - |run-T3|
+   * - T4
+     - A ``scan_en`` net rerouted beside the north regfile clock trunk would
+       move the clock by about 1 ps, more than the clock report's 0.5 ps
+       allowance.
+     - low
+     - fixed
+     - Trimming keeps the neighbours' wiring. The regfile pins are held to
+       their floors (54 ps at SS, 14 ps at FF), and every line that moves by
+       more than 0.5 ps is listed, with the allowance set before the run.
+     - the clock report at SS and FF on extracted wires, against release
+       1.4's
+     - |run-T4|
 
 .. |run-R1| replace:: bench run ``test=back_to_back``
 .. |run-R2| replace:: bench run ``test=core_reset``; gate-level simulation from random starts and all ones (sign-off gatesim)
@@ -610,10 +664,14 @@ The run column names the testbench or flow run that covers each finding.
 .. |run-H4| replace:: ``make low_power_clocks``, at SS and FF
 .. |run-S1| replace:: ``make spare_reach_planned`` and ``make spare_check_spares``; ``make spare_check_spares_bad``, case ``east_edge``
 .. |run-S2| replace:: sign-off of ``render_engine_spare``, items frozen, goals and slack; ``make spare_clocks``, with ``make spare_clocks_bad``
-.. |run-S3| replace:: the spare list of ``make spare_views``; the rest falls to the level that uses a spare
+.. |run-S3| replace:: the spare list of ``make spare_views``; on release 1.5, extra bench ``gates_open_tb`` (a write to the bit with the engine idle), sign-off of ``render_engine_gate_control``, item rtl (clock sources), and ``make gate_control_scan_trace``
 .. |run-S4| replace:: ``make spare_check_floorplan``, ``make spare_scan_shift`` and ``make spare_scan_mark_bad``
 .. |run-S5| replace:: ``make spare_check_spares``, item dont_touch
 .. |run-S6| replace:: ``make spare_check_spares``, item mix; ``make spare_check_floorplan``
+.. |run-T1| replace:: the change in ``make gate_control``; ``make gate_control_dont_touch`` and ``make gate_control_dont_touch_bad``
+.. |run-T2| replace:: sign-off of ``render_engine_gate_control``, item frozen; M6 to M9 and V5 to V8 against release 1.4's final DEF in the run record
+.. |run-T3| replace:: ``make gate_control_edges``, bit set, and ``make gate_control_edges_bad``, which must fail the copy with one channel's OR left out
+.. |run-T4| replace:: ``make gate_control_clocks`` at SS and FF, with ``make gate_control_clocks_bad``
 
 Withdrawn derivative
 --------------------

@@ -12,7 +12,9 @@ given in the Render engine specification and the ports and protocols in the
 Render engine interface. A 1.6 GHz grade with a core clock of 625 ps takes the
 same place in the chip (see 1.6 GHz grade), and so does a level with gated bank
 clocks that draws less power at 680 ps (see Bank clock gates). Release 1.4
-adds spare cells to that level for metal-only changes (see Spare cells).
+adds spare cells to that level for metal-only changes (see Spare cells), and
+release 1.5 uses some of them for a control bit that holds the bank clock
+gates open (see Gate control bit).
 
 Hand-off views
 --------------
@@ -269,7 +271,7 @@ whole ring and must not send while the ring is in reset. The word format, the
 node's answers and the master's rules are given in Render engine interface,
 Register ring (sections Ring word, Node behaviour and Ring master).
 
-The core registers at 0x00 to 0x3F hold the status, the counter control, four
+The core registers at 0x00 to 0x3F hold the status, the control register, four
 event counters and ``TABLE_COMMIT``. The sixteen table staging registers are at
 0x40 to 0x4F in the ring domain. A table row is loaded by writing the sixteen
 staging registers and then ``TABLE_COMMIT`` with the angle. The commit is
@@ -781,3 +783,125 @@ chain, so the chain lengths of the scan test program change with it. The
 free-running leaves of the core registers stand in the south-west of the
 block, so a flop used far from them needs a long clock wire, whose delay the
 change must close.
+
+Gate control bit
+----------------
+
+Release 1.5 adds ``render_engine_gate_control``, release 1.4 with one control
+bit that holds the 32 bank clock gates open (Render engine specification,
+Gate control bit). It is a metal-only change on release 1.4's base layers. No
+cell is added, removed, moved or resized, and the ports, pins, pin order,
+outline and placement are those of release 1.4. A chip built with release
+1.4's base layers therefore takes release 1.5's metal, which differs from
+release 1.4's in M1 (the enclosures of the V1 vias at pins), V1 to V4 and M2 to M5. Ports, timing and behaviour at
+the ports are those of release 1.4, and with the bit clear the block behaves
+exactly as release 1.4.
+
+Control register
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - bit
+     - effect of a write
+   * - 0x01
+     - ``CONTROL``
+     - 0
+     - 1 clears the four counters, 0 does nothing
+   * - 0x01
+     - ``CONTROL``
+     - 1, ``gates_open``
+     - loaded at every write, 1 holds the bank clock gates open and 0 lets
+       them gate
+
+Every write to ``CONTROL`` loads bit 1, so software writes 2 to set the bit, 0
+to clear it and 3 to clear the counters with the bit kept set. A counter clear
+written as 1 alone clears the bit. The register reads 0, so software keeps its
+own copy of the bit. A core reset clears the bit, and a ring reset alone keeps
+it, so software writes it again after every core reset if it wants it set. A
+scan test ends with a core reset, which clears the bit as well. A write may
+come at any time, during traffic as well. The gates follow it from the next
+clock edge, and no access loses its edge (Render engine interface, Registers
+and Ordering and collisions).
+
+Scan chains
+~~~~~~~~~~~
+
+The bit's flop is stitched into the core chain nearest to it, which grows by
+one flop. That chain, chain 2, has
+554 flops in place of
+553, and its output is
+no longer inverted (an even number of flops). The flop has
+only ``QN``, so every value that passes it in shift is inverted once more.
+The values loaded into the flops behind it and those unloaded from the flops
+ahead of it change polarity against release 1.4, and a scan test program takes
+its patterns for that chain from release 1.5's netlist. The other chains keep
+release 1.4's lengths, traced in release 1.4's hand-off netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops in each chain in release 1.4
+     - output
+   * - 0 to 13
+     - ``clk``
+     - 553
+     - inverted
+   * - 14
+     - ``clk``
+     - 554
+     - not inverted
+   * - 15
+     - ``ring_clk``
+     - 647
+     - inverted
+
+In shift ``scan_en`` holds every bank clock gate open whatever the bit holds,
+and the scan test rules of release 1.1 apply unchanged (see Scan).
+
+Views
+~~~~~
+
+The level's views are written by ``make gate_control_views`` into
+``build/gate_control/views``, with the file names of release 1.4's views and
+two lists beside them. The spare list ``render_engine_spares.tsv`` has release
+1.4's columns and marks each used spare. The change list names each used spare
+with its RTL term and the nets on its pins, and each changed net with the pins
+that it gained and lost. The timing models, the parasitics and the scan chain
+lengths rest on the level's netlist, so its views must not be mixed with those
+of release 1.4. The bit has no port and adds no arc to the timing models.
+
+Power with the bit set
+~~~~~~~~~~~~~~~~~~~~~~
+
+The level is signed off with the bit clear, on the sustained workload with
+seed 14, and draws 128.67 mW with a drop of 1.35%, as release 1.4. With the
+bit set, the regfile clock pins draw what they drew in release 1.1. A
+sign-off power run with seed 12, whose counter clear sets the bit, measures
+that state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bit clear
+     - bit set
+   * - power at TT, sustained workload
+     - 128.67 mW
+     - 204.81 mW (release 1.1: 204.6 mW)
+   * - static drop, worse rail
+     - 1.35%
+     - 2.05%
+   * - idle standard-cell power against full load
+     - 3.49%
+     - 3.46%
+
+A chip whose software sets the bit must allow for the higher power in its
+budget and grid. While the engine is idle the root clock gate stops the
+regfile clocks in either state. The figures rest on the abstract regfile
+model, as release 1.3's saving does (see Bank clock gates).

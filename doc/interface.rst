@@ -178,6 +178,12 @@ engine specification, Bank clock gates). While its read clock is stopped, a
 bank holds the data of its last read at its outputs. The engine uses a bank's
 read data only in the cycle after a read, so this shows at no port.
 
+Release 1.4 (``render_engine_spare``) adds spare cells inside release 1.3 and
+changes nothing at the ports. The gate control level of release 1.5
+(``render_engine_gate_control``) has the ports and timing of release 1.4 and
+one more register bit, ``CONTROL`` bit 1, that holds the bank clock gates
+open (see Registers). With the bit clear it behaves as release 1.4.
+
 Edge stream
 -----------
 
@@ -345,11 +351,13 @@ Registers
        31:6 read 0.
      - 0x00000000 after the bank clear
    * - 0x01
-     - ``COUNTER_CONTROL``
+     - ``CONTROL``
      - write
      - core
-     - bit 0: writing 1 clears the four counters. Other bits are ignored.
-     - reads 0
+     - bit 0: writing 1 clears the four counters. Bit 1 ``gates_open``, in
+       release 1.5 only: loaded by every write, and while it is 1 the bank
+       clock gates pass every edge. Other bits are ignored.
+     - reads 0, bit 1 cleared by a core reset
    * - 0x02
      - ``BUSY_CYCLES``
      - read
@@ -393,6 +401,17 @@ is answered with status 11 and has no effect. A read of a write-only register
 returns 0 with status 00. The counters are 32 bits wide and wrap. A counter is
 read at one core clock edge, so its 32 bits belong together. Whether an event
 within a cycle of a counter clear is counted is free.
+
+In release 1.5 every write to ``CONTROL`` loads bit 1 from its data, so a
+counter clear written as 1 alone also clears ``gates_open``. ``CONTROL`` reads
+0, so software keeps its own copy of the bit and writes 3 to clear the counters
+with the bit kept set. The bit takes the written value at the core clock edge
+that executes the write, before the response leaves the node. With it set,
+each of the 32 regfile clock pins takes every edge of the root clock gate's
+output, as in release 1.1, and the block draws about the power of release 1.1
+(Render engine specification, Gate control bit). The root gate still closes
+while the engine is idle. The bit changes no port, protocol or latency. Before
+release 1.5 bit 1 is ignored.
 
 ``TABLE_COMMIT`` is answered with status 00 when the row was written and with
 status 01 when it was refused. The staging registers have no reset. They keep
@@ -441,6 +460,10 @@ at a clock edge while its domain is in reset.
    * - core registers
      - ``STATUS`` and the counters reset
      - unaffected
+   * - ``CONTROL`` bit 1 (release 1.5)
+     - cleared at the first edge of ``clk`` after ``rst_n`` falls
+     - kept. A write that the reset drops in the crossing may still have
+       loaded it.
    * - ``TABLE_STAGE_j`` and the table
      - kept, except a row whose commit the reset cuts
      - kept
@@ -533,6 +556,10 @@ follows the core reset has zeroed the banks, and the core registers hold their
 reset values. The staging registers hold shifted values, so a row is staged
 again before it is committed.
 
+In release 1.5 the flop of ``CONTROL`` bit 1 is on a core chain. It holds a
+shifted value from the test until the core reset at its end clears it. While
+``scan_en`` is high every bank clock gate is open whatever the bit holds.
+
 Ordering and collisions
 -----------------------
 
@@ -584,6 +611,14 @@ Ordering and collisions
        taken effect in the core domain.
    * - a counter clear and a counted event in the same cycle
      - The outcome is free, as stated under Registers.
+   * - a ``CONTROL`` write while the banks are accessed (release 1.5)
+     - The bit changes at the clock edge that executes the write, and every
+       gate follows it from the next edge. Setting it gives every regfile
+       clock pin every edge from then on, and clearing it resumes gating at
+       once. No access loses its edge either way, because a gate passes every
+       edge that its enable asks for whatever bit 1 holds. A gate's latch is
+       transparent only while its clock is low, so the change cuts no pulse
+       short.
    * - ``scan_en`` rising while a ``TABLE_COMMIT`` is outstanding
      - Excluded by the rules under Scan test, and not checked by the engine.
        The commit may have written part of its row when the macros are held,

@@ -10,6 +10,8 @@ block, ``render_engine``, on ASAP7, closed at 680 ps at the slow corner
 that lie in the edge's band. Release 1.2 adds a 1.6 GHz grade of the same
 design at 625 ps (see 1.6 GHz grade). Release 1.3 adds a level at 680 ps whose
 banks are clocked only when they are accessed (see Bank clock gates).
+Release 1.4 adds spare cells to that level (see Spare cells), and release 1.5
+a control bit that holds its bank clocks open (see Gate control bit).
 
 The ports and registers are listed in the interface description (Render
 engine interface). This document gives the function bit by bit, the
@@ -1640,3 +1642,332 @@ spare output wired to a net, a group short of a type, a spare flop in a chain,
 and the level without its east edge groups. The floorplan check and the scan
 chain trace must each fail on two copies, one with an unstitched flop that is
 not a spare and one with a spare flop clocked from a leaf but on no chain.
+
+Gate control bit
+----------------
+
+The gate control level, ``render_engine_gate_control``, is release 1.5. It is
+release 1.4 with one control bit, ``gates_open``, that holds the 32 bank clock
+gates open. The test enable of each gate becomes ``scan_en | gates_open``.
+With the bit set, every regfile clock pin sees every edge of the root clock
+gate's output, as in release 1.1. With the bit clear, the block behaves
+exactly as release 1.4. The bit is built from release 1.4's spare cells and
+wired in metal alone on release 1.4's routed database (see Spare cells,
+Metal-only changes). No cell is added, removed, moved or resized, so the
+ports, pins, pin order, outline, placement and base layers are those of
+release 1.4. The level's RTL copy is release 1.3's with
+``eco/gates_open.patch`` applied.
+
+What the bit holds open
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The bit acts on the bank gates alone. The root clock gate still stops the
+gated branch while the engine is idle (see Clocking), and the regfile clock
+pins, which hang below it, stop with it. Holding the root gate open as well
+would clock every register of the datapath in every idle cycle, and the idle
+standard-cell power would no longer stay within 15% of full load. The bit
+therefore restores release 1.1's clocking of the banks and leaves the rest of
+the tree as it is. The table SRAM has no gate of its own and is not affected.
+
+In shift ``scan_en`` holds every gate open, whatever the bit holds, as in
+release 1.4.
+
+Register
+~~~~~~~~
+
+The bit is bit 1 of the core register at 0x01, which is renamed ``CONTROL``
+(Render engine interface, Registers). Bit 0 still clears the four counters
+when written 1. The patch loads the bit at every write to 0x01::
+
+    control_write = core_request && core_request_write
+                    && core_request_address == CONTROL
+    gates_open   <= !reset_n ? 0 : control_write ? core_request_data[1]
+                                                 : gates_open
+
+A counter clear written as 1 alone therefore clears the bit. ``reset_n`` is
+the synchronized core reset, so a core reset clears the bit at its first clock
+edge, and a ring reset alone keeps it. The register is write-only and reads 0.
+
+The bit changes at an edge of the free-running branch and reaches the gates
+within the cycle (see Timing of the bit). A gate's latch takes the test enable
+together with the enable and is transparent only while the gate's clock is
+low, so a change of the bit never cuts or adds a pulse. A write during traffic
+takes effect from the next edges. A write that clears the bit resumes gating at
+once. No access loses its edge in either direction, because a gate passes
+every edge that its enable asks for whatever its test enable holds.
+
+Scan
+~~~~
+
+The block is full scan, so the bit's flop is stitched in metal into the core
+chain nearest to it. It goes between two flops of that chain on the same leaf.
+The chain net that fed the next flop's ``SI`` now feeds the new flop's ``SI``,
+the new flop's ``QN`` feeds the next flop's ``SI``, and its ``SE`` joins the
+next flop's ``scan_en`` net. That chain is one flop longer. The flop has only
+``QN``, so every value that passes it in shift is inverted once more. The
+values loaded into the flops behind it and the values unloaded from the flops
+ahead of it change polarity against release 1.4, and a flush of the chain
+returns its input inverted only if its new length is odd (see Test).
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - flops in release 1.4
+     - flops in release 1.5
+   * - chain 2
+     - 553
+     - 554
+
+The other chains are unchanged. After a scan test the bit holds the value
+shifted into it until the core reset that ends the test (Render engine
+interface, Scan test). A 1 left there until then costs only power.
+
+Spare cells used
+~~~~~~~~~~~~~~~~
+
+The change uses 21 spares in 11 groups. The register and its logic take six
+spares of group ``x01y00``, the group nearest ``u_registers.clear_pending``.
+The flop is clocked from ``clknet_leaf_12_clk``, the leaf of
+``clear_pending``, which has no gate between it and ``clk``, as the rule for a
+control bit requires. The decode,
+request and reset terms are the nets that already feed ``clear_pending``,
+since the counter clear shares the write decode with the bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - cell
+     - function
+     - reason for the type
+   * - write strobe, inverted
+     - ``NAND2x1``
+     - address 0x01 decode and the request-write term
+     - the decode of a register bit with an enable
+   * - write strobe
+     - ``INVx2``
+     - the NAND's output inverted
+     - the select needs both polarities of the strobe
+   * - next value
+     - ``AOI22x1``
+     - request data bit 1 on a write, the flop's own value otherwise
+     - a 2:1 mux in one cell. Its data inputs are the inverted request data
+       bit (``QN`` of ``u_crossing.request_data[1]``) and the flop's ``QN``,
+       so its output is the next value in true polarity.
+   * - synchronous reset
+     - ``AND2x2``
+     - the next value and the buffered core reset term, which is high while
+       the core is out of reset and also feeds ``clear_pending``
+     - a term added to a register's input
+   * - register
+     - ``SDFHx1``
+     - stores the bit in true polarity, so ``QN`` is the inverted bit
+     - the design's scan flop, so that it joins a chain
+   * - ``gates_open``
+     - ``INVx2``
+     - ``QN`` inverted
+     - a polarity fix
+   * - ``gates_open`` to the bank rows
+     - ``BUFx4f``, seven
+     - two in ``x04y01``, one for each bank row, one more in ``x05y04`` on
+       the way north, and one in each of ``cn1``, ``cn2``, ``cs1`` and
+       ``cs2``, each driving the ORs of two channels
+     - a new net to the bank rows
+   * - test enable of a channel's gates
+     - ``OR2x2``, one in each of the eight pair-channel groups (``cn0`` to
+       ``cn3`` north, ``cs0`` to ``cs3`` south)
+     - ``gates_open`` or one of the channel's ``scan_en`` nets, driving the
+       ``SE`` pins of the channel's four gates
+     - a term added to an enable, with the drive of an x2 cell
+
+The gates are ``u_buffers.g_bank[*].u_bank.u_read_gate.u_icg`` and
+``u_write_gate.u_icg``, ``ICGx5`` cells. Every input of a used spare leaves its
+group's tie net. Every unused spare stays as in release 1.4, with its inputs
+on its group's tie net, its outputs open and dont_touch set. The used spares
+are dont_touch again after the change, and so are the 32 gates, whose mark
+the change lifts for the reconnect (Design review, T1).
+
+Changed nets
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - nets
+     - change
+   * - the inverted strobe, the strobe, the next value before and after the
+       reset, the flop's ``QN``, ``gates_open``, the buffers' outputs and the
+       eight channel test enables
+     - new, routed whole
+   * - address 0x01 decode, request-write term, core reset term, inverted
+       request data bit 1
+     - each gains one spare input
+   * - ``clknet_leaf_12_clk``
+     - gains the flop's ``CLK``
+   * - the chain net ahead of the next flop
+     - loses the next flop's ``SI`` and gains the new flop's ``SI``
+   * - the next flop's ``scan_en`` net
+     - gains the new flop's ``SE``
+   * - the ``scan_en`` nets of the eight channels
+     - lose the gates' ``SE`` pins, and one of each channel's gains its
+       OR's input
+   * - the tie nets of the groups with used spares
+     - lose the used spares' inputs
+
+The change writes the list of used spares and the list of changed nets, which
+go with the views (Render engine integration notes, Gate control bit).
+
+Wiring and masks
+~~~~~~~~~~~~~~~~
+
+Only the changed wiring is routed, as for release 1.4's tie nets, in scratch
+sessions from release 1.4's DEF in which every other net is special wiring,
+and it is spliced into the patched DEF. A net that loses a pin loses only its
+branch back to the junction with the rest of the net. Where that branch rose
+above M5, the part above M5 stays on the net as a stub, so that the upper
+masks keep their shapes, and the cut keeps the last wire below the stub's via,
+at least 0.1 um long, or widens the via's enclosure to the minimum area where
+the branch has no such wire. The new nets are routed whole in a first
+session. In a second, each net that gains a pin is held as special wiring,
+and a net of its own joins the new pin to an anchor, one of the three pins of
+the net nearest the new pin, so that none of its wiring moves. The new wiring
+stays on M2 to M5, with V1 to V4, and M6 and above and V5 and above stay as in
+release 1.4. The channels' ``scan_en`` nets carry about 180 um of M6 and
+308 um of M7, which a whole reroute would rewrite, and one of them runs beside
+the north regfile clock trunk (Design review, T2 and T4).
+
+The masks that change are those of the layers that the new wiring uses,
+M1 (the enclosures of the V1 vias at pins), V1 to V4 and M2 to M5. The change adds
+3.6 um of M2, 10.5 um of M3, 469.9 um of M4 and 714.3 um of M5, with 99, 116, 137 and 350 vias on V1 to V4, and trimming removes 8.8, 9.8, 23.7 and 34.4 um and 66, 58, 38 and 30 vias (runs, Control bit) of wire.
+
+Timing of the bit
+~~~~~~~~~~~~~~~~~
+
+In ``func`` ``scan_en`` is 0, so the path from the flop through the inverter,
+the buffers and an OR to a gate's ``SE`` is timed at the gate against the
+gate's own clock. That clock leads the register leaves by the regfile pins'
+lead of about 63 ps at SS (runs, Release 1.4 run) plus the gate's delay of
+about 52 ps (see Gate cell). The budget at SS is as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ps
+   * - period
+     - 680
+   * - gate's clock ahead of the leaves, 63 + 52
+     - -115
+   * - gate test enable setup, as for the enable
+     - -50
+   * - setup uncertainty
+     - -20
+   * - 5% OCV on the clock branches below the root, 270 ps to the flop and
+       160 ps to the gate
+     - -22
+   * - 5% OCV on the data path
+     - -22
+   * - left for the path
+     - about 450
+
+The 450 ps cover the flop's clock to output, the inverter, up to three
+buffers, an OR and about 250 um of wire from the register group in the
+south-west to the farthest channel, ``cn3``. At FF the gate's clock also leads
+the flop's, so the hold check gains that lead and the whole path's delay. No
+timing exception is added. The decode, request and reset terms already reach
+``clear_pending``, beside the new flop, and request data bit 1 is held data of
+the ring crossing, which the block's constraints already bound to one core
+period.
+
+On the routed level the ``gates_open`` path keeps
++55.3 ps (bank 2's read gate) at SS and
++203.4 ps at the gates and +47.0 ps into the register at FF. The level signs off with
++14.7 ps of setup at SS and +10.1 ps and +24.1 ps of hold at FF and SS, on release 1.4's worst paths.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+The locked testbench clears the counters with random data whose bit 0 is
+set, so its writes load bit 1 at random too. In the sustained workload with
+seed 12, the run that earlier releases priced, the clear sets the bit 233 ns
+before the power window, and the window would run with every gate held open.
+Sign-off therefore prices the level on the same workload with seed 14, the
+first seed after 12 whose clear leaves the bit at 0, and it gives
+128.67 mW and a drop of 1.35%. With the bit set, the regfile
+clock pins draw what they drew in release 1.1, and the block returns to
+release 1.1's power and drop. The estimates below come from release 1.1's
+sign-off. A sign-off power run of the level with seed 12, which sets the bit,
+gives 204.81 mW and a drop of 2.05% (runs, Control bit).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - basis
+     - figure
+   * - regfile clock pins, bit clear
+     - 12.91 pins a cycle x 3.96 mW (see Bank clock power)
+     - 51.1 mW
+   * - regfile clock pins, bit set
+     - every pin at every edge, as in release 1.1
+     - 126.5 mW
+   * - block, bit set
+     - 128.66 - 51.1 + 126.5 = 204.1 mW, against release 1.1's 204.6 mW at
+       sign-off
+     - about 205 mW
+   * - static drop, worse rail, bit set
+     - release 1.1's 2.32% (16.2 mV) at 204.6 mW on the same grid
+     - about 2.3%
+
+The drop stays within the 3% limit in both states. The idle ratio counts
+standard cells alone, and with the engine idle the root gate stops the regfile
+clocks in both states. The project's idle power script measures it in both,
+3.49% with the bit clear and
+3.46% with it set, against at most 15%.
+
+Verification
+~~~~~~~~~~~~
+
+The locked bench and release 1.1's extra bench run on the level's RTL copy,
+and an extra bench of the level, ``gates_open_tb``, tests the bit. It sets the
+bit with the engine idle and runs the sustained workload, in which every
+regfile clock pin must toggle at every edge of the root gate's output and the
+tiles must be bit-exact. It clears the bit and checks that gating resumes. It
+writes the bit both ways in mid-traffic, where no access may lose its edge. It
+applies a core reset alone and a ring reset alone in mid-traffic, each
+followed by a write in the first cycle after the reset, and it clears the
+counters with bit 1 set. Each case must fail on a mutant of the patch that
+breaks it, and every mutant of the patch's lines must be killed by a bench.
+
+A gate-level run of the sustained workload with idle cycles counts the edges
+at the regfile clock pins of the final netlist in both states. With the bit
+clear, release 1.3's rule holds. With the bit set by a ring write, every pin
+has an edge at every edge of the root gate's output and none while the root
+gate is closed. The count runs against the root gate's output, not ``clk``,
+which runs on while the engine is idle (Design review, T3). It must fail on a
+copy with one channel's OR left out, at that channel's four pins alone. The
+count gives
+5,580 read and 5,576 write edges for as many accesses in the load window (12.91 pins a cycle) and no fault over 20,928 accesses
+with the bit clear and
+13,824 edges at each of the read and the write pins in the load window (32.00 pins a cycle) and 1,735 root gate edges at every pin, none missed
+with it set.
+
+The routed netlist is proved equal to the level's RTL copy, the flop's clock
+source among the items compared. The chain trace holds the flop on its chain
+and must fail on a copy whose flop keeps its scan input on the tie net, and
+the scan shift simulation flushes every chain at its new length. The spare
+check takes the list of used spares and holds each used cell connected as
+listed, and every other spare as in release 1.4. The clock report on extracted
+wires holds the regfile clock pins to their floors (54 ps at SS and 14 ps at
+FF) and every other line to release 1.4's within 0.5 ps, except the sinks of
+``clknet_leaf_12_clk``, which gained the flop. It lists every line that moves
+by more than 0.5 ps, and its largest change is
+0.3 ps (the regfile pins' least lead falls from 63.0 to 62.7 ps at SS and from 23.4 to 23.3 ps at FF), while the 13 other sinks of the leaf arrive 3.5 to 3.8 ps later at SS and 1.6 to 1.9 ps at FF. The dont_touch
+instances of the final database must be release 1.4's and the used spares,
+and nothing else. Sign-off's frozen check holds the base layers and the layers
+that the change must leave alone to release 1.4's final DEF.
+
+These tests also cover those that release 1.4 left to the first metal-only
+change (Design review, S3): a ring write to the new bit with the engine idle,
+the proof's clock sources and a chain trace that holds the used flop.
