@@ -487,3 +487,39 @@ on global routes in parentheses. Each row names its record.
      - 0
      - 14,746
      - release_1_4.rst
+   * - control bit, changed nets routed with their wiring loaded
+     - scratch route, 9 existing nets routed anew
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - gate_control.rst
+   * - control bit, new nets and anchored branches in two sessions
+     - final
+     - +12.5
+     - 0
+     - +10.3 at FF, +24.2 at SS
+     - n/a
+     - 0, 237 dead ends of stubs
+     - 14,746
+     - gate_control.rst
+   * - control bit, whole sign-off, first
+     - sign-off, FAIL on power and drop (workload named as a bench run) and on record
+     - +14.7
+     - 0
+     - +10.1 at FF, +24.1 at SS
+     - n/a
+     - 0
+     - 14,746
+     - gate_control.rst
+   * - control bit, whole sign-off, recorded
+     - sign-off, PASS
+     - +14.7
+     - 0
+     - +10.1 at FF, +24.1 at SS
+     - n/a
+     - 0
+     - 14,746
+     - gate_control.rst
