@@ -7,3 +7,6 @@ FOUR_STATE   := tools/four_state.sh
 IDLE_POWER   := tools/idle_power.sh
 LATENCY      := tools/latency.sh
 BANK_EDGES   := tools/bank_edges.sh
+
+# the router's name for a wire end that reaches no pin, as the stubs of trimmed branches do
+ROUTER_STUB_KIND := DeadEnd
