@@ -151,14 +151,23 @@ gate_control_timing: $(GATE_CONTROL_FINAL_DEF) scripts/gates_open_timing.tcl
 	done
 
 # own checks of release 1.4 on the level
-.PHONY: gate_control_check_vt gate_control_check_route gate_control_check_clones gate_control_clone_proof \
+.PHONY: gate_control_check_vt gate_control_check_route gate_control_check_route_bad gate_control_check_clones gate_control_clone_proof \
 	gate_control_equivalence gate_control_scan_enable gate_control_latency gate_control_enable_slack \
 	gate_control_check_gates gate_control_views gate_control_check_views
 gate_control_check_vt: $(GATE_CONTROL_FINAL_DEF)
 	$(PYTHON) scripts/check_vt.py $(GATE_CONTROL_FINAL_DEF)
 
+# the stubs of trimmed branches end on no pin, and those dead ends alone are accepted; release 1.0's bad case
+# must still fail with them allowed
 gate_control_check_route: $(GATE_CONTROL_FINAL_DEF)
-	$(PYTHON) scripts/check_route.py --dir $(GATE_CONTROL_FINAL) --name $(DESIGN)_gate_control
+	$(PYTHON) scripts/check_route.py --dir $(GATE_CONTROL_FINAL) --name $(DESIGN)_gate_control --allow $(ROUTER_STUB_KIND)
+
+gate_control_check_route_bad:
+	@mkdir -p $(GATE_CONTROL)
+	! $(PYTHON) scripts/check_route.py --dir tests/cases/route_bad --allow $(ROUTER_STUB_KIND) \
+		> $(GATE_CONTROL)/check_route_bad.txt
+	grep -q "^FAIL  $(DESIGN):routing:rules/Short/M4 " $(GATE_CONTROL)/check_route_bad.txt
+	tail -1 $(GATE_CONTROL)/check_route_bad.txt
 
 gate_control_check_clones: $(GATE_CONTROL_FINAL_DEF) $(GATE_CONTROL)/stamps/sources.done
 	$(PYTHON) scripts/check_clones.py $(LOW_POWER_BUILD)/place/clones.tsv $(GATE_CONTROL_FINAL_NETLIST) \
@@ -242,6 +251,7 @@ include gate_control/mutants.mk
 
 # own checks of release 1.4 on the level, those of the change, with their bad cases
 GATE_CONTROL_OWN_CHECKS := gate_control_check_floorplan gate_control_check_vt gate_control_check_route \
+	gate_control_check_route_bad \
 	gate_control_check_clones gate_control_clone_proof gate_control_clocks gate_control_clocks_bad \
 	gate_control_idle_power gate_control_idle_power_bad gate_control_check_views gate_control_equivalence \
 	gate_control_equivalence_bad \

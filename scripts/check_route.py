@@ -87,6 +87,8 @@ def main():
     parser.add_argument("--dir", required=True, type=Path, help="folder of the final stage's reports")
     parser.add_argument("--pending", type=Path, default=Path("tb/pending"))
     parser.add_argument("--name", default="render_engine")
+    parser.add_argument("--allow", action="append", default=[], metavar="KIND",
+                        help="a kind of router item that the level accepts, such as the dead ends of kept stubs")
     args = parser.parse_args()
 
     try:
@@ -99,11 +101,17 @@ def main():
         return 1
 
     failed = 0
+    allowed = 0
     for item, detail in items:
+        if any(item.startswith(f"routing:rules/{kind}/") for kind in args.allow):
+            allowed += 1
+            continue
         listed = any(fnmatch.fnmatchcase(item, key) for key in keys)
         print(f"{'pending' if listed else 'FAIL'}  {args.name}:{item}  {detail}")
         failed += not listed
-    print(f"check route: {len(items)} items, {failed} failing, {len(items) - failed} pending")
+    if args.allow:
+        print(f"check route: {allowed} router items of the kinds allowed ({', '.join(args.allow)})")
+    print(f"check route: {len(items) - allowed} items, {failed} failing, {len(items) - allowed - failed} pending")
     return 1 if failed else 0
 
 
