@@ -400,10 +400,12 @@ SIGNOFF_LEVELS  := $(DESIGN) $(DESIGN)_eco $(DESIGN)_fast $(DESIGN)_low_power $(
 ALL_OWN_CHECKS   = $(OWN_CHECKS) $(ECO_OWN_CHECKS) $(FAST_OWN_CHECKS) $(LOW_POWER_OWN_CHECKS) $(SPARE_OWN_CHECKS) \
 	$(GATE_CONTROL_OWN_CHECKS)
 
-# The six sign-offs run three at a time with four threads each, beside the own checks, which run one at a time
-# since their make calls share the levels' stamps. Each sign-off writes build/signoff/LEVEL.log and its exit.
-SIGNOFF_SIDE_BY_SIDE := 3
-SIGNOFF_THREADS      := 4
+# The sign-offs run beside the own checks, which run one at a time since their make calls share the levels'
+# stamps. Each sign-off writes build/signoff/LEVEL.log and its exit. Three at a time with four threads each,
+# release 1.2's rtl item found 861 registers different on the netlist and RTL that it passes alone with eight,
+# so the sign-offs run one at a time with eight threads.
+SIGNOFF_SIDE_BY_SIDE := 1
+SIGNOFF_THREADS      := 8
 
 .PHONY: signoff idle_power idle_power_bad
 signoff: final views eco_final eco_synth eco_views fast_final fast_views low_power_final low_power_views spare_final spare_views \
