@@ -1,0 +1,71 @@
+Release 1.5 run
+===============
+
+``make signoff`` on commit ``819c6fa`` ran from a clean checkout with an empty
+``build/`` folder, with the six sign-offs three at a time on four threads each
+beside the own checks, while a CI dry run shared the machine for its first 88
+minutes. It built the six levels in 30 minutes and ended after 3 hours 5
+minutes (11,108 s) with exit status 1. The six final DEFs have the recorded
+sha256, so releases 1.0 to 1.4 are unchanged and release 1.5 is the working
+build's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - final DEF, sha256
+   * - release 1.0
+     - ``fa0862e2754de73b...``
+   * - release 1.1 (ECO)
+     - ``ca1bd78554e7093d...``
+   * - release 1.2
+     - ``12f51b6522d7a953...``
+   * - release 1.3
+     - ``95d9f3a83ac82d1b...``
+   * - release 1.4
+     - ``3719a034dec989cc...``
+   * - release 1.5
+     - ``7fa56b68e19ed436d67be52c64f686bedcbd91ccc12aa41ecc296024c44f4605``
+
+The sign-offs::
+
+    SIGNOFF PASS render_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS render_engine_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF FAIL render_engine_fast (not signed off): 29 passed; failed: rtl; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS render_engine_low_power: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS render_engine_spare: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS render_engine_gate_control: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Release 1.2's rtl item found differences on the netlist and RTL copy that
+release 1.4's run passed, both unchanged::
+
+    fail registers: 861 of 8889 registers' next states differ from the RTL: u_lanes.lanes[0].u_lane.carry_down, ...
+    note: 4 registers of the RTL have no partner: u_ingest.u_normal.newton_low[5], ...
+
+``signoff run signoff/render_engine_fast.toml --only rtl -j 8`` on the same
+build, alone, passed (7 of 7 items, 669 s). The item's result depends on the
+thread count or the load, so ``make signoff`` now runs the sign-offs one at a
+time with eight threads (commit ``dac9177``), which this run did not measure.
+
+Every own check passed but ``gate_control_check_route``, which failed on the
+237 dead ends of the trimmed branches' stubs: it had passed in the working
+build only through the level's pending row, dropped before the run. Commit
+``e3d8e95`` accepts that kind of item alone on this level, and the fixed
+check passed on the release build's files (0 items failing).
+
+Then ``signoff run signoff/render_engine_gate_control.toml --release``::
+
+    FAIL  mutants      1 of 2 items passed, 1870 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+    SIGNOFF FAIL render_engine_gate_control (not signed off): 29 passed; failed: mutants; not applicable: antenna, rebuilt, levels, faults
+
+At the release bars the mutants count the design's own bench alone. The
+survivors include ``gates_open`` stuck at 0 in the gates' test enable, which
+the locked bench cannot see and the level's extra bench kills, as it kills
+every mutant of the patch. Release 1.5 therefore passes the sign-off of
+``make signoff`` but not the release bars, and that miss stays open.
+
+A CI dry run of ``.ci/run`` on a clean clone of ``819c6fa`` with an empty home
+folder ended with exit status 0 in 88 minutes 27 seconds, beside the release
+run's three sign-offs. ``ci_gate_control`` ended 10 minutes after
+``ci_low_power``. CI was not measured on an idle machine this session.
