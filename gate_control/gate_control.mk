@@ -166,7 +166,10 @@ gate_control_check_route_bad:
 	@mkdir -p $(GATE_CONTROL)
 	! $(PYTHON) scripts/check_route.py --dir tests/cases/route_bad --allow $(ROUTER_STUB_KIND) \
 		> $(GATE_CONTROL)/check_route_bad.txt
-	grep -q "^FAIL  $(DESIGN):routing:rules/Short/M4 " $(GATE_CONTROL)/check_route_bad.txt
+	@for item in $(ROUTE_BAD_ITEMS); do \
+		grep -q "^FAIL  $(DESIGN):$$item " $(GATE_CONTROL)/check_route_bad.txt \
+			|| { echo "gate_control_check_route_bad: $$item was not found"; exit 1; }; \
+	done
 	tail -1 $(GATE_CONTROL)/check_route_bad.txt
 
 gate_control_check_clones: $(GATE_CONTROL_FINAL_DEF) $(GATE_CONTROL)/stamps/sources.done
