@@ -298,7 +298,9 @@ ci_levels: eco_final
 		&& $(MAKE) --no-print-directory $(SPARE)/stamps/sources.done $(SPARE_NETLIST) $(SPARE_FINAL_DEF) \
 			$(SPARE_VIEWS)/$(DESIGN)_spares.tsv > $(CI_OUT)/ci_spare.log 2>&1; then \
 		$(MAKE) --no-print-directory ci_spare >> $(CI_OUT)/ci_spare.log 2>&1 & spare_job=$$!; \
-		$(MAKE) --no-print-directory ci_gate_control > $(CI_OUT)/ci_gate_control.log 2>&1 & gate_control_job=$$!; \
+		{ start=$$(date +%s); $(MAKE) --no-print-directory ci_gate_control; status=$$?; \
+			echo "ci_gate_control: exit $$status after $$(( $$(date +%s) - start )) s"; exit $$status; } \
+			> $(CI_OUT)/ci_gate_control.log 2>&1 & gate_control_job=$$!; \
 		$(MAKE) --no-print-directory -o $(ECO_FINAL_DEF) ci_low_power >> $(CI_OUT)/ci_low_power.log 2>&1; low_power=$$?; \
 		wait $$spare_job; spare=$$?; \
 		wait $$gate_control_job; gate_control=$$?; \
