@@ -87,7 +87,7 @@ $(GATE_CONTROL_ROUTE_DB): $(GATE_CONTROL)/stamps/route
 		--anchored anchored.txt --out spliced.def --report splice.txt
 	@rm -f $(@D)/final.txt
 	$(SPARE_LEFS) SPLICED_DEF=$(@D)/spliced.def HELD=$(@D)/held.txt THREADS=$(THREADS) REPORT=$(@D)/final.txt \
-	ROUTE_CHECK=tools/route_check.tcl \
+	ROUTE_CHECK=tools/route_check.tcl ROUTER_STUB_KIND=$(ROUTER_STUB_KIND) \
 	DRC_REPORT=$(abspath $(@D))/final_drc.rpt OUT_DB=$@ \
 	$(GATE_CONTROL_TIMED) -f "final database %e s" $(PNR_EXE) -exit gate_control/final_db.tcl > $(@D)/final_db.log 2>&1 \
 		|| { tail -20 $(@D)/final_db.log; exit 1; }
