@@ -1,5 +1,5 @@
-# laypnr's check of the wiring as it stands: dead ends are the stubs that trimming leaves on a net, and any
-# other kind of violation fails
+# laypnr's check of the wiring as it stands: ROUTER_STUB_KIND names the stubs that trimming leaves on a net,
+# and any other kind of violation fails
 detailed_route -check_only -output_drc $::env(DRC_REPORT)
 set file [open $::env(DRC_REPORT)]
 set kinds [dict create]
@@ -15,7 +15,7 @@ dict for {kind count} $kinds {
 }
 close $report
 dict for {kind count} $kinds {
-    if {$kind ne "DeadEnd"} {
+    if {$kind ne $::env(ROUTER_STUB_KIND)} {
         error "route check: $count violations of $kind, see $::env(DRC_REPORT)"
     }
 }
