@@ -151,7 +151,7 @@ gate_control_timing: $(GATE_CONTROL_FINAL_DEF) scripts/gates_open_timing.tcl
 	done
 
 # own checks of release 1.4 on the level
-.PHONY: gate_control_check_vt gate_control_check_route gate_control_check_route_bad gate_control_check_clones gate_control_clone_proof \
+.PHONY: gate_control_check_vt gate_control_check_route gate_control_check_route_bad gate_control_route_hook_bad gate_control_check_clones gate_control_clone_proof \
 	gate_control_equivalence gate_control_scan_enable gate_control_latency gate_control_enable_slack \
 	gate_control_check_gates gate_control_views gate_control_check_views
 gate_control_check_vt: $(GATE_CONTROL_FINAL_DEF)
@@ -171,6 +171,17 @@ gate_control_check_route_bad:
 			|| { echo "gate_control_check_route_bad: $$item was not found"; exit 1; }; \
 	done
 	tail -1 $(GATE_CONTROL)/check_route_bad.txt
+
+# the final stage's route check, allowing a kind that no check reports in place of the stubs', must stop on the
+# stubs' dead ends in the final database
+gate_control_route_hook_bad: $(GATE_CONTROL_FINAL_DEF)
+	@rm -f $(GATE_CONTROL)/route_hook_bad.txt
+	! FINAL_DB=$(GATE_CONTROL_FINAL_DB) ROUTE_CHECK=tools/route_check.tcl ROUTER_STUB_KIND=NoSuchKind THREADS=$(THREADS) \
+		REPORT=$(GATE_CONTROL)/route_hook_bad.txt DRC_REPORT=$(abspath $(GATE_CONTROL))/route_hook_bad_drc.rpt \
+		$(PNR_EXE) -exit gate_control/route_check_bad.tcl > $(GATE_CONTROL)/route_hook_bad.log 2>&1
+	grep -q "route check: [0-9]* violations of $(ROUTER_STUB_KIND)" $(GATE_CONTROL)/route_hook_bad.log \
+		|| { tail -5 $(GATE_CONTROL)/route_hook_bad.log; echo "gate_control_route_hook_bad: no stop on the stubs"; exit 1; }
+	grep "^router check:" $(GATE_CONTROL)/route_hook_bad.txt
 
 gate_control_check_clones: $(GATE_CONTROL_FINAL_DEF) $(GATE_CONTROL)/stamps/sources.done
 	$(PYTHON) scripts/check_clones.py $(LOW_POWER_BUILD)/place/clones.tsv $(GATE_CONTROL_FINAL_NETLIST) \
@@ -254,7 +265,7 @@ include gate_control/mutants.mk
 
 # own checks of release 1.4 on the level, those of the change, with their bad cases
 GATE_CONTROL_OWN_CHECKS := gate_control_check_floorplan gate_control_check_vt gate_control_check_route \
-	gate_control_check_route_bad \
+	gate_control_check_route_bad gate_control_route_hook_bad \
 	gate_control_check_clones gate_control_clone_proof gate_control_clocks gate_control_clocks_bad \
 	gate_control_idle_power gate_control_idle_power_bad gate_control_check_views gate_control_equivalence \
 	gate_control_equivalence_bad \
@@ -274,7 +285,7 @@ ci_gate_control:
 		--out $(CI_OUT)/gate_control_early -j $(THREADS)
 	$(MAKE) --no-print-directory gate_control_equivalence gate_control_equivalence_bad gate_control_scan_shift gate_control_scan_trace \
 		gate_control_scan_trace_bad gate_control_check_spares gate_control_check_spares_bad gate_control_edges \
-		gate_control_edges_bad gate_control_timing gate_control_mutants
+		gate_control_edges_bad gate_control_timing gate_control_mutants gate_control_route_hook_bad
 	cat $(GATE_CONTROL)/times.txt
 
 # signal wiring against release 1.4's, layer by layer; the layers from V5 up must not change, and release 1.4's
