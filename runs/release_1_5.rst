@@ -1,6 +1,92 @@
 Release 1.5 run
 ===============
 
+Run of ``faf861c``
+------------------
+
+``make signoff`` on commit ``faf861c`` ran from a clean checkout with an empty
+``build/`` folder, the six sign-offs one at a time with eight threads each
+beside the own checks. It built the six levels in 37 minutes. From the end
+of the second sign-off through the third and the first 9 minutes of the
+fourth, ``signoff run signoff/render_engine_gate_control.toml --release -j 6``
+ran beside it on the same build, so that the run shared the machine for 51
+minutes, with at most 14 threads on 15 cores. It ended with exit status 0 after 4 hours 11 minutes 47 seconds (15,107 s),
+3 hours 34 minutes 51 seconds (12,891 s) of it after the last level was
+built. Each sign-off took 31 to 43 minutes, alone or beside the release
+bars' run, against about 27 at eight threads in release 1.4's run. The run
+was not repeated with the machine idle.
+
+The six final DEFs have the sha256 that the run of ``819c6fa`` and the
+working build recorded, so releases 1.0 to 1.5 are unchanged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - final DEF, sha256
+   * - release 1.0
+     - ``fa0862e2754de73b...``
+   * - release 1.1 (ECO)
+     - ``ca1bd78554e7093d...``
+   * - release 1.2
+     - ``12f51b6522d7a953...``
+   * - release 1.3
+     - ``95d9f3a83ac82d1b...``
+   * - release 1.4
+     - ``3719a034dec989cc...``
+   * - release 1.5
+     - ``7fa56b68e19ed436...``
+
+The sign-offs::
+
+    SIGNOFF PASS render_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS render_engine_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS render_engine_fast: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS render_engine_low_power: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS render_engine_spare: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS render_engine_gate_control: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Release 1.2's rtl item passed, with eight threads and the release bars'
+run beside it.
+
+Every own check passed (no "own check ... failed" line in the run's log).
+Release 1.5's figures are the working build's: setup +14.7 ps at SS, hold
++10.1 ps at FF and +24.1 ps at SS, 128.67 mW, drop 1.35%, 54 nets rerouted,
+mutants 30 of 30 with the extra bench. The route check's bad case of the
+final stage came after this commit and ran in the working build alone.
+
+``signoff run signoff/render_engine_gate_control.toml --release -j 6`` on the
+same build took 51 minutes (3,067 s)::
+
+    PASS  rtl          7 of 7 items passed, 1818 s
+    FAIL  mutants      1 of 2 items passed, 2678 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+    SIGNOFF FAIL render_engine_gate_control (not signed off): 29 passed; failed: mutants; not applicable: antenna, rebuilt, levels, faults
+
+The survivors are those of the run of ``819c6fa``: a bank's write clock
+enable stuck at 1, ``gates_open`` stuck at 0 in the gates' test enable, the
+root gate's test enable inverted, a bank's read gate test enable stuck at 1,
+and the table's hold stuck at 0, which needs ``scan_en`` high. Each changes
+only when a clock gate passes an edge, or needs ``scan_en`` high, and the
+locked bench checks data with ``scan_en`` low, so it sees none of them. The
+level's extra bench catches all 30 in the sign-off. The miss stays open, with
+no row in ``tb/pending``: sign-off fails a row under which its normal run
+finds nothing failing, and the release bars allow no open row.
+
+A dry run of ``.ci/run`` on a clean clone of ``b358aea`` with an empty home
+folder ended with exit status 0 in 74 minutes 35 seconds (4,475 s). Nothing
+else ran on the machine but a rebuild of release 1.5's final stage in the
+working build, six minutes at four threads, during the ECO's synthesis.
+``ci_gate_control``, release 1.5's part, took 27 minutes 28 seconds (1,648 s)
+beside release 1.3's and release 1.4's parts, 9 minutes of it the function
+groups of the level's RTL copy. The commits after ``b358aea`` pass the stub
+kind to the route check, add that check's bad case to the own checks and to
+``ci_gate_control`` (run in the working build, not in a dry run), and change
+documents and records.
+
+Run of ``819c6fa``
+------------------
+
 ``make signoff`` on commit ``819c6fa`` ran from a clean checkout with an empty
 ``build/`` folder, with the six sign-offs three at a time on four threads each
 beside the own checks, while a CI dry run shared the machine for its first 88
