@@ -10,9 +10,9 @@ beside the own checks. It built the six levels in 37 minutes. From the end
 of the second sign-off through the third and the first 9 minutes of the
 fourth, ``signoff run signoff/render_engine_gate_control.toml --release -j 6``
 ran beside it on the same build, so that the run shared the machine for 51
-minutes, with at most 14 threads on 15 cores. It ended with exit status 0 after 4 hours 11 minutes 47 seconds (15,107 s),
-3 hours 34 minutes 51 seconds (12,891 s) of it after the last level was
-built. Each sign-off took 31 to 43 minutes, alone or beside the release
+minutes, with at most 14 threads on 15 cores. It ended with exit status 0
+after 4 hours 11 minutes 47 seconds (15,107 s), 3 hours 34 minutes 51 seconds
+(12,891 s) of it after the last level was built. Each sign-off took 31 to 43 minutes, alone or beside the release
 bars' run, against about 27 at eight threads in release 1.4's run. The run
 was not repeated with the machine idle.
 
@@ -50,9 +50,10 @@ Release 1.2's rtl item passed, with eight threads and the release bars'
 run beside it.
 
 Every own check passed (no "own check ... failed" line in the run's log).
-Release 1.5's figures are the working build's: setup +14.7 ps at SS, hold
-+10.1 ps at FF and +24.1 ps at SS, 128.67 mW, drop 1.35%, 54 nets rerouted,
-mutants 30 of 30 with the extra bench. The route check's bad case of the
+Release 1.5's sign-off in this run gave the working build's figures: setup
++14.7 ps at SS, hold
++10.1 ps at FF and +24.1 ps at SS, 128.67 mW, drop 1.35%, 54 nets
+rerouted, mutants 30 of 30 with the extra bench. The route check's bad case of the
 final stage came after this commit and ran in the working build alone.
 
 ``signoff run signoff/render_engine_gate_control.toml --release -j 6`` on the
