@@ -51,10 +51,10 @@ run beside it.
 
 Every own check passed (no "own check ... failed" line in the run's log).
 Release 1.5's sign-off in this run gave the working build's figures: setup
-+14.7 ps at SS, hold
-+10.1 ps at FF and +24.1 ps at SS, 128.67 mW, drop 1.35%, 54 nets
-rerouted, mutants 30 of 30 with the extra bench. The route check's bad case of the
-final stage came after this commit and ran in the working build alone.
++14.7 ps at SS, hold +10.1 ps at FF and +24.1 ps at SS, 128.67 mW, drop
+1.35%, 54 nets rerouted, mutants 30 of 30 with the extra bench. The route
+check's bad case of the final stage came after this commit and ran in the
+working build alone.
 
 ``signoff run signoff/render_engine_gate_control.toml --release -j 6`` on the
 same build took 51 minutes (3,067 s)::
