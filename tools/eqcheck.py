@@ -1,8 +1,5 @@
 #!/usr/bin/env python3
-"""Prove a netlist of the render engine equal to its RTL with eqcheck.
-
-The exit code is 0 on a full proof alone, or under --bad on a difference found in the changed netlist.
-"""
+"""Prove a netlist of the render engine equal to its RTL with eqcheck."""
 
 import argparse
 import json
