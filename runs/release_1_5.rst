@@ -1,6 +1,79 @@
 Release 1.5 run
 ===============
 
+Run of ``d954391``
+------------------
+
+``make signoff`` on commit ``d954391`` ran from a clean checkout with an empty
+``build/`` folder on an idle machine, the six sign-offs one at a time with
+eight threads each beside the own checks, with nothing else running. It
+ended with exit status 0 after 2 hours 7 minutes 28 seconds (7,648 s): the
+six levels built in 17 minutes 21 seconds (1,041 s) and signed off in 1 hour
+50 minutes 7 seconds (6,607 s) more. The sign-offs took, in turn:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - sign-off, with the own checks beside it
+   * - release 1.0
+     - 16 min 58 s
+   * - release 1.1 (ECO)
+     - 17 min 31 s
+   * - release 1.2
+     - 18 min 57 s
+   * - release 1.3
+     - 19 min 8 s
+   * - release 1.4
+     - 19 min 40 s
+   * - release 1.5
+     - 17 min 53 s
+
+The own checks ended before the last sign-off, so the run's length is the
+build and the six sign-offs in turn. The same steps took 37 minutes to build
+and 31 to 43 minutes a sign-off in the run of ``faf861c`` below, about twice
+as long. That run shared the machine for 51 of its 252 minutes, which does
+not account for the rest; the cause was not found.
+
+SIGNOFF PASS on all six levels::
+
+    SIGNOFF PASS render_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS render_engine_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS render_engine_fast: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS render_engine_low_power: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS render_engine_spare: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS render_engine_gate_control: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every own check passed (no "own check ... failed" line in the run's log),
+the bad case of the final stage's route check among them, which stopped on
+``router check: 237 DeadEnd`` with another kind allowed in place of the
+stubs'. The six final DEFs have the sha256 of the runs below:
+``fa0862e2754de73b...`` (release 1.0), ``ca1bd78554e7093d...`` (1.1),
+``12f51b6522d7a953...`` (1.2), ``95d9f3a83ac82d1b...`` (1.3),
+``3719a034dec989cc...`` (1.4) and ``7fa56b68e19ed436...`` (1.5). Release 1.5's
+sign-off gave setup +14.7 ps at SS, hold +10.1 ps at FF and +24.1 ps at SS,
+128.67 mW, drop 1.35% (9.45 mV, VSS) and 54 nets rerouted, the figures of
+the run of ``faf861c``.
+
+Then ``signoff run signoff/render_engine_gate_control.toml --release -j 8``
+on the same build, alone on the machine, took 17 minutes 24 seconds (1,044 s)::
+
+    PASS  rtl          7 of 7 items passed, 998 s
+    FAIL  mutants      1 of 2 items passed, 1034 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+    SIGNOFF FAIL render_engine_gate_control (not signed off): 29 passed; failed: mutants; not applicable: antenna, rebuilt, levels, faults
+
+The five survivors of the locked bench are those of the two runs below, for
+the reasons given there, and the miss stays open with no row in
+``tb/pending``.
+
+A dry run of ``.ci/run`` on a clean clone of ``8dfe6b8`` with an empty home
+folder, with nothing else running, ended with exit status 0 in 38 minutes 1
+second (2,281 s). ``ci_gate_control``, release 1.5's part with the route
+check's bad case, took 12 minutes 42 seconds (762 s) beside release 1.3's
+and release 1.4's parts. ``d954391`` changes only the docstring of the
+equivalence wrapper after it.
+
 Run of ``faf861c``
 ------------------
 
@@ -14,7 +87,7 @@ minutes, with at most 14 threads on 15 cores. It ended with exit status 0
 after 4 hours 11 minutes 47 seconds (15,107 s), 3 hours 34 minutes 51 seconds
 (12,891 s) of it after the last level was built. Each sign-off took 31 to 43 minutes, alone or beside the release
 bars' run, against about 27 at eight threads in release 1.4's run. The run
-was not repeated with the machine idle.
+of ``d954391`` above repeated it with the machine idle.
 
 The six final DEFs have the sha256 that the run of ``819c6fa`` and the
 working build recorded, so releases 1.0 to 1.5 are unchanged:
@@ -156,3 +229,22 @@ A CI dry run of ``.ci/run`` on a clean clone of ``819c6fa`` with an empty home
 folder ended with exit status 0 in 88 minutes 27 seconds, beside the release
 run's three sign-offs. ``ci_gate_control`` ended 10 minutes after
 ``ci_low_power``. CI was not measured on an idle machine this session.
+
+Closed and open at release
+--------------------------
+
+Closed: the control bit that holds the bank clock gates open (review
+findings T1 to T4), as a metal-only change on release 1.4's base layers,
+signed off with every own check passing in the same ``make signoff`` as the
+five released levels, which rebuild to their recorded final DEFs.
+
+Open:
+
+- The release bars: the locked bench catches 25 of the level's 30 drawn
+  mutants (bar 85%); the level's extra bench catches all 30.
+- The 237 dead ends of the trimmed branches' stubs above M5, kept so that
+  those masks keep their shapes.
+- Release 1.4's open items apply to the level unchanged.
+
+To rebuild release 1.5, check out ``d954391``, make ``build/`` an empty
+folder, and run ``make signoff``.
