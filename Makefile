@@ -405,7 +405,8 @@ ALL_OWN_CHECKS   = $(OWN_CHECKS) $(ECO_OWN_CHECKS) $(FAST_OWN_CHECKS) $(LOW_POWE
 # The sign-offs run beside the own checks, which run one at a time since their make calls share the levels'
 # stamps. Each sign-off writes build/signoff/LEVEL.log and its exit. Three at a time with four threads each,
 # release 1.2's rtl item found 861 registers different on the netlist and RTL that it passes alone with eight,
-# so the sign-offs run one at a time with eight threads.
+# so the sign-offs run one at a time with eight threads. Two at a time with seven threads each passed in 66
+# minutes against 110 on a built folder, in a single run.
 SIGNOFF_SIDE_BY_SIDE := 1
 SIGNOFF_THREADS      := 8
 

@@ -523,6 +523,15 @@ on global routes in parentheses. Each row names its record.
      - 0
      - 14,746
      - gate_control.rst
+   * - release 1.5, make signoff of d954391 again on the built folder, two sign-offs at a time with seven threads each
+     - sign-off PASS on all six levels in 66 min of sign-offs, every own check passing
+     - +14.7
+     - 0
+     - +10.1 at FF, +24.1 at SS
+     - n/a
+     - 0, 237 dead ends of stubs
+     - 14,746
+     - release_1_5.rst
    * - release 1.5, make signoff of six levels from a clean checkout of d954391 on an idle machine, then release bars
      - sign-off PASS on all six levels in 2 h 7 min; release bars FAIL on mutants of the locked bench (25 of 30)
      - +14.7

@@ -67,6 +67,18 @@ The five survivors of the locked bench are those of the two runs below, for
 the reasons given there, and the miss stays open with no row in
 ``tb/pending``.
 
+On the same build, with nothing else running,
+``make signoff SIGNOFF_SIDE_BY_SIDE=2 SIGNOFF_THREADS=7`` found every level
+built and ran the six sign-offs two at a time with seven threads each beside
+the own checks. It ended with exit status 0 after 1 hour 6 minutes 17
+seconds (3,977 s), the sign-offs taking 3,967 s against 6,607 s one at a
+time with eight. SIGNOFF PASS on all six levels, release 1.2's rtl item
+among them, and every own check passed. Each sign-off took 20 to 24 minutes
+beside its partner. This arrangement ran once, on a built folder, and three at a time with
+four threads failed release 1.2's rtl item in the run of ``819c6fa``, so
+``make signoff`` keeps one at a time with eight threads, which the release
+run used; the two variables choose another arrangement.
+
 A dry run of ``.ci/run`` on a clean clone of ``8dfe6b8`` with an empty home
 folder, with nothing else running, ended with exit status 0 in 38 minutes 1
 second (2,281 s). ``ci_gate_control``, release 1.5's part with the route
