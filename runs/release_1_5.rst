@@ -83,8 +83,10 @@ A dry run of ``.ci/run`` on a clean clone of ``8dfe6b8`` with an empty home
 folder, with nothing else running, ended with exit status 0 in 38 minutes 1
 second (2,281 s). ``ci_gate_control``, release 1.5's part with the route
 check's bad case, took 12 minutes 42 seconds (762 s) beside release 1.3's
-and release 1.4's parts. ``d954391`` changes only the docstring of the
-equivalence wrapper after it.
+and release 1.4's parts. A second dry run, on ``6c319ce``, which adds the
+equivalence wrapper's shorter docstring, a comment in the ``Makefile`` and
+these records, passed in 37 minutes 6 seconds (2,226 s), ``ci_gate_control``
+in 12 minutes 26 seconds (746 s), again with nothing else running.
 
 Run of ``faf861c``
 ------------------
