@@ -73,11 +73,12 @@ built and ran the six sign-offs two at a time with seven threads each beside
 the own checks. It ended with exit status 0 after 1 hour 6 minutes 17
 seconds (3,977 s), the sign-offs taking 3,967 s against 6,607 s one at a
 time with eight. SIGNOFF PASS on all six levels, release 1.2's rtl item
-among them, and every own check passed. Each sign-off took 20 to 24 minutes
-beside its partner. This arrangement ran once, on a built folder, and three at a time with
-four threads failed release 1.2's rtl item in the run of ``819c6fa``, so
-``make signoff`` keeps one at a time with eight threads, which the release
-run used; the two variables choose another arrangement.
+among them, and every own check passed. Each sign-off took 20 to 24
+minutes beside its partner. This arrangement ran once, on a built folder,
+and three at a time with four threads failed release 1.2's rtl item in the
+run of ``819c6fa``, so ``make signoff`` keeps one at a time with eight
+threads, which the release run used; the two variables choose another
+arrangement.
 
 A dry run of ``.ci/run`` on a clean clone of ``8dfe6b8`` with an empty home
 folder, with nothing else running, ended with exit status 0 in 38 minutes 1
@@ -242,7 +243,7 @@ every mutant of the patch. Release 1.5 therefore passes the sign-off of
 A CI dry run of ``.ci/run`` on a clean clone of ``819c6fa`` with an empty home
 folder ended with exit status 0 in 88 minutes 27 seconds, beside the release
 run's three sign-offs. ``ci_gate_control`` ended 10 minutes after
-``ci_low_power``. CI was not measured on an idle machine this session.
+``ci_low_power``. CI was not measured on an idle machine with that commit.
 
 Closed and open at release
 --------------------------
