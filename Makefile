@@ -314,8 +314,7 @@ ci_levels: eco_final
 ci_function:
 	$(PYTHON) -m unittest
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function -j $(THREADS)
-	$(FOUR_STATE)
-	$(FOUR_STATE) --patch tests/cases/four_state_bad/lost_valid_reset.patch
+	$(MAKE) --no-print-directory four_state four_state_bad
 	$(MAKE) --no-print-directory latency latency_bad
 
 ci_flow: final check_floorplan check_floorplan_bad check_vt check_vt_bad check_route check_route_bad check_clones check_clones_bad \
@@ -397,7 +396,7 @@ include eco/eco.mk
 # and the control bit's level, each with the project's own checks; every step runs and any failure fails the target
 SIGNOFF_OUT     := build/signoff/$(DESIGN)
 OWN_CHECKS      := check_floorplan check_vt check_route check_clones clone_proof clocks idle_power check_views ci_checks latency latency_bad \
-	scan_enable
+	scan_enable four_state four_state_bad
 SIGNOFF_LEVELS  := $(DESIGN) $(DESIGN)_eco $(DESIGN)_fast $(DESIGN)_low_power $(DESIGN)_spare $(DESIGN)_gate_control
 ALL_OWN_CHECKS   = $(OWN_CHECKS) $(ECO_OWN_CHECKS) $(FAST_OWN_CHECKS) $(LOW_POWER_OWN_CHECKS) $(SPARE_OWN_CHECKS) \
 	$(GATE_CONTROL_OWN_CHECKS)
@@ -440,3 +439,30 @@ include spare/spare.mk
 
 # the control bit of release 1.5, holding the bank clock gates open
 include gate_control/gate_control.mk
+
+# Four-state simulation of every level's RTL copy through reset into traffic, and of the same copy with a
+# control output's reset removed, which must fail on the bench's four-state check. Release 1.1's and 1.2's
+# copies have the same content, as have release 1.3's and 1.4's; each level's own copy is run.
+FOUR_STATE_BAD := tests/cases/four_state_bad/lost_valid_reset.patch
+
+# level, its design file and the target that makes its RTL copy
+define four_state_level
+.PHONY: four_state_$(1) four_state_$(1)_bad
+four_state_$(1): $(3)
+	$$(FOUR_STATE) --design $(2) --out build/four_state/$(1)
+
+four_state_$(1)_bad: $(3)
+	$$(FOUR_STATE) --design $(2) --patch $$(FOUR_STATE_BAD) --out build/four_state/$(1)_bad
+endef
+
+FOUR_STATE_LEVELS := render_engine eco fast low_power spare gate_control
+$(eval $(call four_state_level,render_engine,design.json,))
+$(eval $(call four_state_level,eco,$(ECO_DESIGN),$(ECO)/stamps/sources.done))
+$(eval $(call four_state_level,fast,$(FAST_DESIGN),$(FAST)/stamps/sources.done))
+$(eval $(call four_state_level,low_power,$(LOW_POWER_DESIGN),$(LOW_POWER)/stamps/sources.done))
+$(eval $(call four_state_level,spare,$(SPARE_DESIGN),$(SPARE)/stamps/sources.done))
+$(eval $(call four_state_level,gate_control,$(GATE_CONTROL_DESIGN),$(GATE_CONTROL)/stamps/sources.done))
+
+.PHONY: four_state four_state_bad
+four_state: $(addprefix four_state_,$(FOUR_STATE_LEVELS))
+four_state_bad: $(addsuffix _bad,$(addprefix four_state_,$(FOUR_STATE_LEVELS)))
