@@ -150,11 +150,12 @@ Clocks
      - 200 ps, 8 ps
      - ring node and table staging registers
 
-The two clocks are asynchronous. Each crossing between them passes a
-two-flop synchronizer with held data and is bounded inside the block to one
-core period, so the chip must declare the clocks asynchronous. The settling
-times of the ring crossing hold with ``clk`` at 680 ps, and a slower core clock
-lengthens them (Render engine interface, Register ring).
+The two clocks are asynchronous. Each crossing between them passes a two-flop
+synchronizer with held data and is bounded inside the block to one core
+period, so the chip must declare the clocks asynchronous. The settling times
+of the ring crossing hold with ``clk`` at 680 ps. Its behaviour at a reset
+holds with a core period of up to 9 ns, and nothing is promised for a slower
+core clock (Render engine interface, Node behaviour).
 
 The core clock has one root clock gate, and the engine closes it while idle.
 Both trees are built inside the block, and their insertion delay is carried by
@@ -284,7 +285,8 @@ Resets
 
 ``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Both are
 active low, asserted asynchronously and released through a two-flop
-synchronizer in the domain they reset. A domain leaves reset at the second or
+synchronizer in the domain they reset. Each reset input is held low for at
+least four cycles of ``ring_clk``. A domain leaves reset at the second or
 third rising edge of its clock after its reset input rises, so the clock must
 run for the release. ``edge_tready``, ``tile_tvalid`` and ``ring_out_valid``
 are low from the fall of their reset input.
@@ -297,10 +299,11 @@ bank clear. The table and the staging registers keep their contents, except a
 row whose commit the reset cut, which must be committed again.
 
 The decompressor and the comparator share the core reset. After it, the
-decompressor starts again at the first record of a tile and may offer it at
-any time, and it waits for ``edge_tready``. The comparator discards the beats
-of a tile pair whose last quartz beat it had not received. Rendering and the
-tile stream then restart on a tile boundary at both ends.
+decompressor starts again at the first record of the oldest tile whose last
+quartz beat the comparator had not received. It may offer that record at any
+time, and it waits for ``edge_tready``. The comparator discards the beats of a tile pair
+whose last quartz beat it had not received. Rendering and the tile stream then
+restart on a tile boundary at both ends.
 
 A ring reset clears the ring node and drops the words in it, and rendering
 continues. For up to four ring cycles after it, a request for the node is

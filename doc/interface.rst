@@ -204,13 +204,13 @@ transfer.
 
 ``edge_tready`` is high while the root clock gate is open and the skid buffer
 has room. While the engine is idle the gate is closed and ``edge_tready`` is
-low. It rises in the cycle after ``edge_tvalid`` rises, so the first record
-after an idle period is transferred at the second clock edge after it is
-offered. ``edge_tready`` falls when the skid buffer and the four-entry FIFO
-behind it are full, and it is low during a core reset and the bank clear that
-follows. No transfer rate is promised at the port. The engine issues one
-segment a cycle and starts an edge at most every four cycles, so the rate
-follows the sizes of the edges' bands.
+low, except while a table commit is written. It rises in the cycle after
+``edge_tvalid`` rises, so the first record after an idle period is transferred
+at the second clock edge after it is offered. ``edge_tready`` falls when the
+skid buffer and the four-entry FIFO behind it are full, and it is low during a
+core reset and the bank clear that follows. No transfer rate is promised at
+the port. The engine issues one segment a cycle and starts an edge at most
+every four cycles, so the rate follows the sizes of the edges' bands.
 
 Tile stream
 -----------
@@ -296,7 +296,10 @@ The first row that matches an arriving word applies.
      - Executed. A response with status 00 leaves in the next cycle.
    * - a request for a core register (0x00 to 0x3F) during a core reset or
        the bank clear
-     - Not executed. A response with status 10 leaves in the next cycle.
+     - Not executed. A response with status 10 leaves in the next cycle,
+       from the fourth ring edge after ``rst_n`` falls. A request taken
+       earlier is answered with status 10 from the crossing, within 8 ring
+       cycles.
    * - a request for a core register (0x00 to 0x3F)
      - Passed to the core domain through the crossing. No word leaves in the
        next cycle, and the response follows later.
@@ -306,11 +309,23 @@ The first row that matches an arriving word applies.
 A core register request is executed once in the core domain. Its response
 leaves in the first cycle after the core has answered in which no forwarded
 word or other response takes the output. With the core clock running, that is
-within 8 ring cycles of the request. The crossing settles for up to four ring
-cycles after a request aborted by a core reset, and after a ring reset ends.
-These bounds hold with the core clock at 680 ps. With a slower core clock the
-crossing settles until the core half has finished the request that the reset
-dropped, since a ring reset does not stop it.
+within 8 ring cycles of the request, and a request aborted by a core reset is
+answered with status 10 within the same bound. The crossing settles for up to
+four ring cycles after a request aborted by a core reset, and after a ring
+reset ends. These bounds and those of the table above hold with the core
+clock at 680 ps.
+
+The crossing's behaviour at a reset holds with a core period of up to 9 ns.
+A ring reset can cut a request just after the core's request synchronizer
+has sampled it, and the core half marks itself busy two core edges after
+that sample. The ring half acts on its first sample of the core's idle flag,
+taken two ring cycles after the cut at the earliest, whatever the reset's
+width. Two core periods, the two crossing paths of up to 680 ps each, the
+200 ps uncertainty of ``ring_clk`` and the synchronizer flop's setup must fit
+into those 20 ns, which leaves over 9 ns. With a slower core clock nothing is
+promised: a ring reset can leave the core half writing a dropped commit from
+the staging registers while the ring half takes new staging writes and
+requests.
 
 Ring master
 ~~~~~~~~~~~
@@ -319,7 +334,9 @@ The ring master keeps at most one request outstanding on the whole ring. Every
 request, writes included, returns to the master as a response, and the master
 sends its next request only after that response has arrived. A request for a
 node that is not on the ring returns to the master unchanged, still marked as
-a request. The master must not send while the ring is in reset.
+a request. The master must not send while the ring is in reset. A ring reset
+also resets the master, which then has no request outstanding. A dropped
+request may be sent again.
 
 Under this rule a node never sees a second request while its crossing is busy,
 so status 10 for a busy node is a protection only. Status 10 still arises at a
@@ -344,9 +361,10 @@ Registers
      - ``STATUS``
      - read
      - core
-     - bit 0 busy: an edge held at or after the edge port, a segment or
-       marker in flight, a buffer full or draining, or a beat held at the
-       tile port. Bit 1 bank clear running. Bits 3:2 buffer 0 state and bits
+     - bit 0 busy: an edge taken at the edge port and not yet issued, a
+       segment or marker in flight, a buffer full or draining, or a beat
+       held at the tile port. Bit 1 reads 0, since a read during the bank
+       clear is answered with status 10. Bits 3:2 buffer 0 state and bits
        5:4 buffer 1 state (0 clear, 1 rendering, 2 full, 3 draining). Bits
        31:6 read 0.
      - 0x00000000 after the bank clear
@@ -425,7 +443,8 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released through a two-flop
-synchronizer in its own domain. A domain leaves reset at the second or third
+synchronizer in its own domain. Each reset input is held low for at least
+four cycles of ``ring_clk``. A domain leaves reset at the second or third
 rising edge of its clock after its reset input rises. ``edge_tready``,
 ``tile_tvalid`` and ``ring_out_valid`` are gated by the synchronizer output,
 which falls as soon as the reset input falls, so no port completes a transfer
@@ -472,7 +491,7 @@ at a clock edge while its domain is in reset.
        leaves reset
      - unaffected
    * - request in the crossing
-     - answered with status 10
+     - answered with status 10, unless the core answered it before the reset
      - dropped, with no response
 
 After a core reset the engine writes zero to all 128 addresses of all 16 banks
@@ -492,10 +511,11 @@ under its own domain's reset. The table and the staging registers then hold
 unknown values.
 
 The database decompressor and the comparator share the core reset. After it,
-the decompressor starts again at the first record of a tile, and the
-comparator discards every beat of a tile pair whose last quartz beat it had not
-received. Rendering and the tile stream therefore restart on a tile boundary
-at both ends.
+the decompressor starts again at the first record of the oldest tile whose
+last quartz beat the comparator had not received, and the comparator discards
+every beat of a tile pair whose last quartz beat it had not received.
+Rendering and the tile stream therefore restart on a tile boundary at both
+ends.
 
 Scan test
 ---------
@@ -584,10 +604,10 @@ Ordering and collisions
      - The commit is accepted only while no edge is held anywhere from the
        skid buffer to the bank write. It then writes the row's four words in
        four consecutive cycles, during which no edge starts, and is answered
-       with status 00. Every edge transferred from then on uses the new row.
-       Otherwise it is answered with status 01 and the table is unchanged.
-       Because the 16 entries are staged first and written together, no edge
-       reads a row half old and half new.
+       with status 00. Every edge transferred from then on, at the accepting
+       edge included, uses the new row. Otherwise it is answered with status
+       01 and the table is unchanged. Because the 16 entries are staged first
+       and written together, no edge reads a row half old and half new.
    * - a ``TABLE_STAGE_j`` access while a commit is in the crossing
      - Answered with status 10 and not executed, so the staged entries never
        change under a commit.
@@ -598,11 +618,12 @@ Ordering and collisions
        while it reads the next, so its own read and write never meet on one
        address.
    * - a core register request in the crossing at a core reset
-     - Answered with status 10. The request may have taken effect before the
-       reset. For every register but ``TABLE_COMMIT`` the reset leaves the
-       same state either way. A commit cut by the reset can leave its row
-       partly written, so the master must commit that angle again, which the
-       kept staging registers allow.
+     - Answered with status 10, unless the core answered it before the reset,
+       in which case its own response returns. The request may have taken
+       effect before the reset. For every register but ``TABLE_COMMIT`` the
+       reset leaves the same state either way. A commit cut by the reset can
+       leave its row partly written, so the master must commit that angle
+       again, which the kept staging registers allow.
    * - a second request for the node while one is in the crossing
      - Answered at once with status 10 in its own slot and not executed. The
        first request completes as usual.
@@ -627,6 +648,7 @@ Ordering and collisions
        commit. The test shifts the staging registers, so the 16 entries are
        staged again first.
    * - the edge and tile streams after a core reset
-     - The decompressor resumes at the first record of a tile and the
-       comparator discards an unfinished tile pair, since both share the core
-       reset. The engine drops every tile that had not been fully sent.
+     - The decompressor resumes at the first record of the oldest tile whose
+       last quartz beat the comparator had not received, and the comparator
+       discards an unfinished tile pair, since both share the core reset. The
+       engine drops every tile that had not been fully sent.

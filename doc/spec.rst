@@ -162,23 +162,24 @@ it means a band.
 Segments
 --------
 
-A segment is one row ``y`` and one segment column ``s`` (0 to 5). Lane
-``i`` (0 to 11) of the segment evaluates pixel ``x = 12s + i``. The sequencer
-issues the segment columns ``col_first div 12`` to ``col_last div 12`` of each
-row from ``row_first`` to ``row_last``, so every issued segment holds at least
-one band pixel. It issues them row by row, from ``row_first`` down to
-``row_last``, and within a row from the lowest segment column to the
-highest, one segment a cycle. Segments of the next edge follow without a
-gap when its table row is ready.
+A segment is one row ``y`` and one segment column ``s``. There are
+64/``LANES`` segment columns, rounded up (0 to 5 at 12 lanes). Lane ``i`` (0
+to ``LANES`` - 1) of segment column ``s`` evaluates pixel ``x = LANES*s + i``.
+The sequencer issues the segment columns ``col_first div LANES`` to
+``col_last div LANES`` of each row from ``row_first`` to ``row_last``, so every
+issued segment holds at least one band pixel. It issues them row by row, from
+``row_first`` down to ``row_last``, and within a row from the lowest segment
+column to the highest, one segment a cycle. Segments of the next edge follow
+without a gap when its table row is ready.
 
 Each segment carries a lane mask, which is set for the lanes whose pixel lies
-from ``col_first`` to ``col_last``. Lanes beyond column 63 (lanes 4 to 11 of
-column 5) are never set. A masked lane enters depth scaling with ``p = 0``, so
-its height is zero and its pixel is written back unchanged. Only band pixels
-change, and the heights do not depend on ``LANES``. The mask acts ahead of the
-accumulator rather than at the bank write, because the accumulator forwards
-the sum of one segment to the next segment on the same bank word before the
-first is written.
+from ``col_first`` to ``col_last``. Lanes beyond column 63 (at 12 lanes, lanes
+4 to 11 of column 5) are never set. A masked lane enters depth scaling with
+``p = 0``, so its height is zero and its pixel is written back unchanged. Only
+band pixels change, and the heights do not depend on ``LANES``. The mask acts
+ahead of the accumulator rather than at the bank write, because the
+accumulator forwards the sum of one segment to the next segment on the same
+bank word before the first is written.
 
 An edge with an empty band issues nothing. If it carries ``edge_tlast``, a
 tile-end marker takes one issue slot in place of a segment, so an empty
@@ -420,7 +421,8 @@ buffer is in one of four states.
      - the last word has been zeroed
 
 The sequencer chooses the buffer when it issues a tile's first segment or
-marker: the buffer after the one of the previous tile. It holds that first
+marker: the buffer after the one of the previous tile, buffer 0 after a
+core reset. It holds that first
 issue until the buffer is clear, so a tile never enters a buffer that still
 holds or drains an older tile. Tiles drain in the order they were
 rendered.
@@ -486,7 +488,7 @@ the leaves.
 The enable flop is set in the cycle after any of these is true:
 ``edge_tvalid`` is high, the skid buffer or any later ingest stage holds an
 edge, a segment, marker or drain beat is in flight, a buffer is full or
-draining, a ring request waits in the core domain, the core reset is
+draining, a table commit waits in the core domain, the core reset is
 asserted, or the bank clear runs. ``edge_tready`` is high only while the
 enable flop is set and the skid buffer has room, so the first edge after an
 idle period is taken only when the ingest has its clock.
