@@ -460,10 +460,12 @@ drain, and holds ``edge_tready`` and ``tile_tvalid`` low. When it ends, the
 engine writes zero to all 128 addresses of all 16 banks in parallel (128
 cycles) and then raises ``edge_tready``. No macro is read or written while the
 core reset is active (see Test, Memory hold). The table contents and the ring
-domain are kept. A ring request caught in the crossing completes with an
-error response. The decompressor and the comparator share the core reset.
-After it, the decompressor resumes at the first record of a tile, and the
-comparator discards a tile packet that had not reached its last beat.
+domain are kept. A ring request caught in the crossing completes with an error
+response, unless the core answered it before the reset. The decompressor and
+the comparator share the core reset. After it, the decompressor resumes at the
+first record of the oldest tile whose last quartz beat the comparator had not
+received, and the comparator discards a tile packet that had not reached its
+last beat.
 
 A ring reset alone (``ring_rst_n``) clears the ring node and the ring half
 of the crossing, drops the words in the node and holds ``ring_out_valid``
