@@ -1,5 +1,5 @@
-# laypnr's check of the wiring as it stands: ROUTER_STUB_KIND names the stubs that trimming leaves on a net,
-# and any other kind of violation fails
+# laypnr's check of the wiring as it stands. ROUTE_JUDGE, a command that takes the router's report as its last
+# argument, decides which violations may stand; without it any violation fails.
 detailed_route -check_only -output_drc $::env(DRC_REPORT)
 set file [open $::env(DRC_REPORT)]
 set kinds [dict create]
@@ -13,9 +13,21 @@ set report [open $::env(REPORT) a]
 dict for {kind count} $kinds {
     puts $report "router check: $count $kind"
 }
-close $report
-dict for {kind count} $kinds {
-    if {$kind ne $::env(ROUTER_STUB_KIND)} {
+if {[info exists ::env(ROUTE_JUDGE)] && $::env(ROUTE_JUDGE) ne ""} {
+    set failed [catch {exec {*}$::env(ROUTE_JUDGE) $::env(DRC_REPORT) 2>@1} verdict]
+    puts $verdict
+    foreach line [split $verdict "\n"] {
+        if {[string match "check route:*" $line]} {
+            puts $report $line
+        }
+    }
+    close $report
+    if {$failed} {
+        error "route check: the router's report fails its judge, see $::env(DRC_REPORT)"
+    }
+} else {
+    close $report
+    dict for {kind count} $kinds {
         error "route check: $count violations of $kind, see $::env(DRC_REPORT)"
     }
 }
