@@ -55,7 +55,17 @@ $(GATE_CONTROL_ECO)/patched.def: $(GATE_CONTROL)/stamps/connect
 # Lost branches are trimmed up to M5, so that the layers above keep their masks; new wiring stays on M2 to M5.
 GATE_CONTROL_TOP_LAYER := M5
 GATE_CONTROL_ROUTE_FILES := scripts/trim_nets.py gate_control/route_changes.tcl scripts/splice_changes.py \
-	scripts/splice_nets.py gate_control/final_db.tcl tools/route_check.tcl tools/tools.mk
+	scripts/splice_nets.py gate_control/final_db.tcl tools/route_check.tcl scripts/check_route.py tools/tools.mk
+
+# The parts of lost branches that rise above M5 stay on their nets as stubs, each with the wire below its lowest
+# via that keeps the via's enclosure at the minimum area; the trim lists their wires. The router reports a dead
+# end at the ends of their wires, and those dead ends alone stand, up to the count recorded here. Every other
+# router item, another dead end among them, fails.
+GATE_CONTROL_STUBS           := $(GATE_CONTROL_ECO)/stubs.tsv
+GATE_CONTROL_STUB_DEAD_ENDS  := 237
+GATE_CONTROL_STUB_RULE        = --stubs $(GATE_CONTROL_STUBS) --stub-kind $(ROUTER_STUB_KIND) \
+	--stub-count $(GATE_CONTROL_STUB_DEAD_ENDS)
+GATE_CONTROL_ROUTE_JUDGE      = $(PYTHON) scripts/check_route.py --name $(DESIGN)_gate_control $(GATE_CONTROL_STUB_RULE) --drc
 GATE_CONTROL_ROUTE_DB := $(GATE_CONTROL_ECO)/$(DESIGN).odb
 GATE_CONTROL_ROUTE_ENV = $(SPARE_LEFS) NETS=$(GATE_CONTROL_ECO)/nets.tsv THREADS=$(THREADS) \
 	ROUTE_ARGS="$(call flow_var,DETAILED_ROUTE_ARGS)" FASTROUTE_TCL="$(call flow_var,FASTROUTE_TCL)" \
@@ -68,12 +78,13 @@ gate_control_route: spare_final
 	$(MAKE) --no-print-directory $(GATE_CONTROL_ROUTE_DB)
 
 $(GATE_CONTROL)/stamps/route: $(GATE_CONTROL_ECO)/patched.def FORCE
-	$(call stamp,$(GATE_CONTROL_ECO)/patched.def $(GATE_CONTROL_ECO)/nets.tsv $(GATE_CONTROL_ROUTE_FILES),$(THREADS) $(GATE_CONTROL_TOP_LAYER))
+	$(call stamp,$(GATE_CONTROL_ECO)/patched.def $(GATE_CONTROL_ECO)/nets.tsv $(GATE_CONTROL_ROUTE_FILES),$(THREADS) $(GATE_CONTROL_TOP_LAYER) \
+		$(GATE_CONTROL_STUB_DEAD_ENDS))
 
 # trim, the new nets' route, the branches' route, splice, and the database with its marks and the router's check
 $(GATE_CONTROL_ROUTE_DB): $(GATE_CONTROL)/stamps/route
 	cd $(@D) && $(PYTHON) $(abspath scripts/trim_nets.py) patched.def nets.tsv --top-layer $(GATE_CONTROL_TOP_LAYER) \
-		--out trimmed.def --report trim.txt
+		--out trimmed.def --report trim.txt --stubs stubs.tsv
 	$(GATE_CONTROL_ROUTE_ENV) PHASE=new TRIMMED_DEF=$(@D)/trimmed.def OUT_DEF=$(@D)/route_new.def \
 	DRC_REPORT=$(abspath $(@D))/route_new_drc.rpt \
 	$(GATE_CONTROL_TIMED) -f "route new nets %e s" $(PNR_EXE) -exit gate_control/route_changes.tcl > $(@D)/route_new.log 2>&1 \
@@ -87,7 +98,7 @@ $(GATE_CONTROL_ROUTE_DB): $(GATE_CONTROL)/stamps/route
 		--anchored anchored.txt --out spliced.def --report splice.txt
 	@rm -f $(@D)/final.txt
 	$(SPARE_LEFS) SPLICED_DEF=$(@D)/spliced.def HELD=$(@D)/held.txt THREADS=$(THREADS) REPORT=$(@D)/final.txt \
-	ROUTE_CHECK=tools/route_check.tcl ROUTER_STUB_KIND=$(ROUTER_STUB_KIND) \
+	ROUTE_CHECK=tools/route_check.tcl ROUTE_JUDGE="$(GATE_CONTROL_ROUTE_JUDGE)" \
 	DRC_REPORT=$(abspath $(@D))/final_drc.rpt OUT_DB=$@ \
 	$(GATE_CONTROL_TIMED) -f "final database %e s" $(PNR_EXE) -exit gate_control/final_db.tcl > $(@D)/final_db.log 2>&1 \
 		|| { tail -20 $(@D)/final_db.log; exit 1; }
@@ -157,31 +168,47 @@ gate_control_timing: $(GATE_CONTROL_FINAL_DEF) scripts/gates_open_timing.tcl
 gate_control_check_vt: $(GATE_CONTROL_FINAL_DEF)
 	$(PYTHON) scripts/check_vt.py $(GATE_CONTROL_FINAL_DEF)
 
-# the stubs of trimmed branches end on no pin, and those dead ends alone are accepted; release 1.0's bad case
-# must still fail with them allowed
+# the router items of the final stage and the timing, with the dead ends on the stubs alone accepted
 gate_control_check_route: $(GATE_CONTROL_FINAL_DEF)
-	$(PYTHON) scripts/check_route.py --dir $(GATE_CONTROL_FINAL) --name $(DESIGN)_gate_control --allow $(ROUTER_STUB_KIND)
+	$(PYTHON) scripts/check_route.py --dir $(GATE_CONTROL_FINAL) --name $(DESIGN)_gate_control $(GATE_CONTROL_STUB_RULE)
 
-gate_control_check_route_bad:
+# release 1.0's bad case must still fail under the stub rule, and so must the final report with its first dead end
+# on a stub given twice, one more than the count
+gate_control_check_route_bad: $(GATE_CONTROL_FINAL_DEF)
 	@mkdir -p $(GATE_CONTROL)
-	! $(PYTHON) scripts/check_route.py --dir tests/cases/route_bad --allow $(ROUTER_STUB_KIND) \
-		> $(GATE_CONTROL)/check_route_bad.txt
+	! $(PYTHON) scripts/check_route.py --dir tests/cases/route_bad $(GATE_CONTROL_STUB_RULE) > $(GATE_CONTROL)/check_route_bad.txt
 	@for item in $(ROUTE_BAD_ITEMS); do \
 		grep -q "^FAIL  $(DESIGN):$$item " $(GATE_CONTROL)/check_route_bad.txt \
 			|| { echo "gate_control_check_route_bad: $$item was not found"; exit 1; }; \
 	done
 	tail -1 $(GATE_CONTROL)/check_route_bad.txt
+	awk '/^violation type:/ { if (copy != "") done = 1; inside = !done && $$0 == "violation type: $(ROUTER_STUB_KIND)" } \
+		inside { copy = copy $$0 "\n" } { print } END { if (copy == "") exit 1; printf "%s", copy }' \
+		$(GATE_CONTROL_FINAL)/drc.rpt > $(GATE_CONTROL)/route_count_bad.rpt
+	! $(PYTHON) scripts/check_route.py --drc $(GATE_CONTROL)/route_count_bad.rpt --name $(DESIGN)_gate_control \
+		$(GATE_CONTROL_STUB_RULE) > $(GATE_CONTROL)/check_route_count_bad.txt
+	grep -q "one of $$(( $(GATE_CONTROL_STUB_DEAD_ENDS) + 1 )) dead ends at stubs against the $(GATE_CONTROL_STUB_DEAD_ENDS) recorded" \
+		$(GATE_CONTROL)/check_route_count_bad.txt || { tail -3 $(GATE_CONTROL)/check_route_count_bad.txt; \
+		echo "gate_control_check_route_bad: no failure on the count"; exit 1; }
+	tail -1 $(GATE_CONTROL)/check_route_count_bad.txt
 
-# the final stage's route check, allowing a kind that no check reports in place of the stubs', must stop on the
-# stubs' dead ends in the final database
+# the final stage's route check on the final DEF with one wire of a trimmed net lengthened on M4 past an end that
+# lies on no stub: it must stop on that dead end
+GATE_CONTROL_HOOK_BAD := $(GATE_CONTROL)/route_hook_bad
 gate_control_route_hook_bad: $(GATE_CONTROL_FINAL_DEF)
-	@rm -f $(GATE_CONTROL)/route_hook_bad.txt
-	! FINAL_DB=$(GATE_CONTROL_FINAL_DB) ROUTE_CHECK=tools/route_check.tcl ROUTER_STUB_KIND=NoSuchKind THREADS=$(THREADS) \
-		REPORT=$(GATE_CONTROL)/route_hook_bad.txt DRC_REPORT=$(abspath $(GATE_CONTROL))/route_hook_bad_drc.rpt \
-		$(PNR_EXE) -exit gate_control/route_check_bad.tcl > $(GATE_CONTROL)/route_hook_bad.log 2>&1
-	grep -q "route check: [0-9]* violations of $(ROUTER_STUB_KIND)" $(GATE_CONTROL)/route_hook_bad.log \
-		|| { tail -5 $(GATE_CONTROL)/route_hook_bad.log; echo "gate_control_route_hook_bad: no stop on the stubs"; exit 1; }
-	grep "^router check:" $(GATE_CONTROL)/route_hook_bad.txt
+	@rm -rf $(GATE_CONTROL_HOOK_BAD); mkdir -p $(GATE_CONTROL_HOOK_BAD)
+	$(PYTHON) tests/cases/route_hook_bad/add_dead_end.py $(GATE_CONTROL_FINAL_DEF) --stubs $(GATE_CONTROL_STUBS) --layer M4 \
+		--out $(GATE_CONTROL_HOOK_BAD)/bad.def --where $(GATE_CONTROL_HOOK_BAD)/where.txt
+	! $(SPARE_LEFS) BAD_DEF=$(GATE_CONTROL_HOOK_BAD)/bad.def ROUTE_CHECK=tools/route_check.tcl \
+		ROUTE_JUDGE="$(GATE_CONTROL_ROUTE_JUDGE)" THREADS=$(THREADS) REPORT=$(GATE_CONTROL_HOOK_BAD)/report.txt \
+		DRC_REPORT=$(abspath $(GATE_CONTROL_HOOK_BAD))/drc.rpt \
+		$(PNR_EXE) -exit gate_control/route_check_bad.tcl > $(GATE_CONTROL_HOOK_BAD)/check.log 2>&1
+	set -- $$(cat $(GATE_CONTROL_HOOK_BAD)/where.txt); \
+	grep "^FAIL  $(DESIGN)_gate_control:routing:rules/$(ROUTER_STUB_KIND)/$$2  net:$$1 (" $(GATE_CONTROL_HOOK_BAD)/check.log \
+		| tr '(),' '   ' | awk -v x1=$$3 -v y1=$$4 -v x2=$$5 -v y2=$$6 '{ x = $$4; y = $$5 } \
+			(x - x1) * (x - x2) <= 0 && (y - y1) * (y - y2) <= 0 { print "stopped on " $$0; found = 1 } END { exit !found }' \
+		|| { tail -5 $(GATE_CONTROL_HOOK_BAD)/check.log; echo "gate_control_route_hook_bad: no stop on the added dead end"; exit 1; }
+	grep "^router check:" $(GATE_CONTROL_HOOK_BAD)/report.txt
 
 gate_control_check_clones: $(GATE_CONTROL_FINAL_DEF) $(GATE_CONTROL)/stamps/sources.done
 	$(PYTHON) scripts/check_clones.py $(LOW_POWER_BUILD)/place/clones.tsv $(GATE_CONTROL_FINAL_NETLIST) \
@@ -285,7 +312,8 @@ ci_gate_control:
 		--out $(CI_OUT)/gate_control_early -j $(THREADS)
 	$(MAKE) --no-print-directory gate_control_equivalence gate_control_equivalence_bad gate_control_scan_shift gate_control_scan_trace \
 		gate_control_scan_trace_bad gate_control_check_spares gate_control_check_spares_bad gate_control_edges \
-		gate_control_edges_bad gate_control_timing gate_control_mutants gate_control_route_hook_bad
+		gate_control_edges_bad gate_control_timing gate_control_mutants gate_control_check_route \
+		gate_control_check_route_bad gate_control_route_hook_bad
 	cat $(GATE_CONTROL)/times.txt
 
 # signal wiring against release 1.4's, layer by layer; the layers from V5 up must not change, and release 1.4's

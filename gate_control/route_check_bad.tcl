@@ -1,5 +1,8 @@
-# the final stage's route check on the level's final database with another kind allowed in place of the stubs'
-# kind, so that the stubs' dead ends must fail it
-read_db $::env(FINAL_DB)
+# the final stage's route check on the level's final DEF with a dead end added away from the stubs, which must
+# fail it
+foreach lef $::env(LEFS) {
+    read_lef $lef
+}
+read_def $::env(BAD_DEF)
 set_thread_count $::env(THREADS)
 source $::env(ROUTE_CHECK)

@@ -77,8 +77,9 @@ def parse_items(statement, defined):
 
 
 def trim(items, lost_boxes, top_layer):
-    """Edges of the net's graph, with the branches to lost pins removed up to layer M<top>; returns kept items and
-    removed length."""
+    """Edges of the net's graph, with the branches to lost pins removed up to layer M<top>; returns kept items,
+    removed length, the boxes of patched stubs, each stub kept as its wires and vias, and a node of each piece
+    of wiring that leads to no pin and stays at or below the limit, which is no stub."""
     points = defaultdict(set)
     for kind, layer, data, _, _ in items:
         if kind == "wire":
@@ -191,7 +192,49 @@ def trim(items, lost_boxes, top_layer):
             if not pieces:
                 kept.append(text)
     kept += [text for node, text in patches]
-    return kept, length, above
+
+    # The stubs: the wiring left on the net that leads to no pin, found from the points where trimming cut
+    # the net, through nodes with a single way on; a pin contact on M1 ends the search. A stub must rise
+    # above the limit, which is why it was kept.
+    dead = set()
+    stack = sorted({node for key in removed for node in edges[key] if adjacent[node] and node[0] != "M1"})
+    while stack:
+        node = stack.pop()
+        onward = adjacent[node] - dead
+        if len(onward) != 1:
+            continue
+        key = onward.pop()
+        dead.add(key)
+        a, b = edges[key]
+        other = b if a == node else a
+        if other[0] != "M1":
+            stack.append(other)
+    # stubs that meet are one: joined by the nodes they share
+    group = {}
+    def find(key):
+        while group.get(key, key) != key:
+            key = group[key]
+        return key
+    at = defaultdict(list)
+    for key in dead:
+        for node in edges[key]:
+            at[node].append(key)
+    for keys in at.values():
+        for key in keys[1:]:
+            group[find(key)] = find(keys[0])
+    parts = defaultdict(list)
+    for key in sorted(dead, key=lambda key: edges[key]):
+        parts[find(key)].append(edges[key])
+    stubs = []
+    low = []
+    patched = {node for node, _ in patches}
+    for chain in sorted(parts.values()):
+        nodes = {node for pair in chain for node in pair}
+        if any(int(node[0][1:]) > top_layer for node in nodes):
+            stubs.append(("patch" if nodes & patched else "wire", chain))
+        else:
+            low.append(chain[0][0])
+    return kept, length, above, stubs, low
 
 
 def length_of(key):
@@ -223,6 +266,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--top-layer", default="M9")
+    parser.add_argument("--stubs", help="list of the stubs kept: each one's wires and vias, by net")
     arguments = parser.parse_args()
 
     text = open(arguments.patched).read()
@@ -253,6 +297,7 @@ def main():
 
     out = []
     lines = []
+    stubs = []
     totals = defaultdict(int)
     for statement in statements:
         name = name_of(statement)
@@ -263,7 +308,7 @@ def main():
             head, items = parse_items(statement, defined)
             if not items:
                 raise Unreadable("no wiring")
-            kept, length, above = trim(items, lost.pop(name), int(arguments.top_layer[1:]))
+            kept, length, above, kept_stubs, low = trim(items, lost.pop(name), int(arguments.top_layer[1:]))
         except Unreadable as problem:
             sys.exit("trim nets: %s: %s" % (name, problem))
         if not kept:
@@ -271,10 +316,13 @@ def main():
         out.append("%s+ ROUTED %s ;\n" % (head, "\n      NEW ".join(kept)))
         parts = ", ".join("%s %.3f um" % (layer, value / 1000) if not layer.endswith("via") else "%s %d" % (layer, value)
                           for layer, value in sorted(length.items()))
-        lines.append("%s: removed %s%s" % (name, parts or "nothing",
-                                           "; %d stubs patched to the minimum area" % len(above) if above else ""))
+        lines.append("%s: removed %s%s%s" % (name, parts or "nothing",
+                                             "; %d stubs patched to the minimum area" % len(above) if above else "",
+                                             "; wiring at %s leads to no pin below %s" % (
+                                                 ", ".join(map(str, low)), arguments.top_layer) if low else ""))
         for layer, value in length.items():
             totals[layer] += value
+        stubs += [(name, how, chain) for how, chain in kept_stubs]
     if lost:
         sys.exit("trim nets: nets not in %s: %s" % (arguments.patched, " ".join(sorted(lost))))
 
@@ -286,7 +334,20 @@ def main():
         file.write("total removed: %s\n" % ", ".join(
             "%s %.3f um" % (layer, value / 1000) if not layer.endswith("via") else "%s %d" % (layer, value)
             for layer, value in sorted(totals.items())))
-    print("trim nets: %d nets trimmed" % len(lines))
+    if arguments.stubs:
+        units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+        if not units:
+            sys.exit("trim nets: %s gives no distance units" % arguments.patched)
+        scale = int(units.group(1))
+        with open(arguments.stubs, "w") as file:
+            file.write("net\tstub\tend\tlayer\tx1_um\ty1_um\tx2_um\ty2_um\n")
+            for number, (net, how, chain) in enumerate(stubs, 1):
+                # a wire as its two ends on its layer, a via as its point on each of its two layers
+                for a, b in chain:
+                    for layer, points in ([(a[0], (a, b))] if a[0] == b[0] else [(a[0], (a, a)), (b[0], (b, b))]):
+                        file.write("%s\t%d\t%s\t%s\t%s\n" % (net, number, how, layer, "\t".join(
+                            "%.4f" % (value / scale) for value in points[0][1:] + points[1][1:])))
+    print("trim nets: %d nets trimmed, %d stubs kept" % (len(lines), len(stubs)))
     return 0
 
 
