@@ -523,6 +523,15 @@ on global routes in parentheses. Each row names its record.
      - 0
      - 14,746
      - gate_control.rst
+   * - six levels, make signoff from a clean checkout of 6de73e9 on an idle machine, with the route check's stub rule and the four-state simulation of every level
+     - sign-off PASS on all six levels in 2 h 31 min, every own check passing, the final DEFs of d954391
+     - +14.7
+     - 0
+     - +10.1 at FF, +24.1 at SS
+     - n/a
+     - 0, 237 dead ends, all on the 13 stubs of trimmed nets
+     - 14,746
+     - route_and_four_state.rst
    * - release 1.5, make signoff of d954391 again on the built folder, two sign-offs at a time with seven threads each
      - sign-off PASS on all six levels in 66 min of sign-offs, every own check passing
      - +14.7
