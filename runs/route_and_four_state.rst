@@ -82,3 +82,14 @@ same copy with ``tile_tvalid`` kept through reset failed each time on the
 bench's four-state check (``unknown control output: ... tile_tvalid x``), as
 the bad case requires. Release 1.1's and 1.2's copies have the same content,
 as have release 1.3's and 1.4's; each level's copy was run.
+
+CI dry run of ``6de73e9``
+-------------------------
+
+``.ci/run`` on a clean clone of ``6de73e9`` with an empty home folder and
+nothing else running ended with exit status 0 after 45 minutes 49 seconds
+(2,749 s), against 37 minutes 6 seconds for ``6c319ce`` (runs, Release 1.5
+run). Release 1.5's part took 15 minutes 34 seconds (934 s) with the level's
+route check and its two bad cases added. The four-state simulation of the six
+RTL copies and their six bad cases ran in ``ci_function`` with the results
+above.
