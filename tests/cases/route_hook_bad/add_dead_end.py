@@ -10,6 +10,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[3] / "scripts"))
+from check_route import on_stub, read_stubs  # noqa: E402
 from splice_nets import name_of, net_statements  # noqa: E402
 from trim_nets import parse_items, via_layers  # noqa: E402
 
@@ -27,10 +28,7 @@ def main():
 
     text = open(arguments.def_file).read()
     scale = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
-    stubs = {}
-    for line in open(arguments.stubs).read().splitlines()[1:]:
-        net, _, _, layer, *box = line.split("\t")
-        stubs.setdefault(net, []).append((layer,) + tuple(round(float(value) * scale) for value in box))
+    stubs = read_stubs(Path(arguments.stubs))
     defined = via_layers(text)
     match, statements = net_statements(text, arguments.def_file)
 
@@ -50,7 +48,8 @@ def main():
             step_x = LENGTH * ((x2 > x1) - (x2 < x1))
             step_y = LENGTH * ((y2 > y1) - (y2 < y1))
             tip = (x2 + step_x, y2 + step_y)
-            if on(layer, x2, y2, stubs[net]) or on(layer, *tip, wires):
+            end = (x2 / scale, y2 / scale) * 2
+            if on_stub(layer, end, stubs[net]) or on(layer, *tip, wires):
                 continue
             added = "\n      NEW %s ( %d %d ) ( %d %d ) ;\n" % (layer, x2, y2, tip[0], tip[1])
             statements[number] = statement.rstrip().rstrip(";").rstrip() + added
