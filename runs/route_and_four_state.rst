@@ -93,3 +93,9 @@ run). Release 1.5's part took 15 minutes 34 seconds (934 s) with the level's
 route check and its two bad cases added. The four-state simulation of the six
 RTL copies and their six bad cases ran in ``ci_function`` with the results
 above.
+
+The same dry run of ``8763af4``, which only changes the bad-case script of
+the final stage's route check to read the stub list with the route check's
+own reader, ended with exit status 0 after 38 minutes 31 seconds (2,311 s),
+release 1.5's part in 11 minutes 48 seconds (708 s), the bad case stopping on
+the same dead end.
